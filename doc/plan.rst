@@ -1,0 +1,248 @@
+Cranefly-CDPC plan
+==================
+
+Cranefly-CDPC is one subcarrier tile of a coherent transmitter's DSP. It takes mapped symbols for polarizations X and Y from the hub, applies root-raised-cosine (RRC) pulse shaping and chromatic-dispersion precompensation in one frequency-domain filter, and returns 12-bit I/Q samples at two samples per symbol. The filter is an overlap-add block convolution. The tile is built in ASAP7 at a 1.0 GHz core clock as four hardened engine partitions (cdpc_engine) under a top level (cdpc_tile). Ports, registers and the hub contract are specified in the interface note; this note gives the sizes, the arithmetic, the latencies and the physical plan.
+
+Block processing
+----------------
+
+The sizing parameter is the IFFT length N. We build N = 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - FFT length, one sample per symbol
+     - N/2 = 64
+   * - symbols per block
+     - 56, then 8 zeros
+   * - frame, one block per polarization
+     - 64 cycles
+   * - engine period, one block per engine
+     - 128 cycles
+   * - IFFT output per block
+     - 128 samples, 112 new and 16 tail
+   * - sustained rate per polarization
+     - 56 symbols per 64 cycles, 0.875 GBd (875 symbols per 1000 cycles)
+   * - output words per frame and polarization
+     - 56, two samples each
+
+For each polarization the top deals even blocks of a stream to engine 0 and odd blocks to engine 1. An engine runs a 64-point FFT, extends the spectrum to 128 bins by periodic repetition (bin m uses FFT bin m mod 64), multiplies bin m by C[m] and runs a 128-point IFFT. The periodic extension is the spectrum of the block upsampled by two with zeros. C[m] is the 128-point DFT of a causal 17-tap response h[0..16]. The block of 56 symbols spans output samples 0 to 110, and the 17-tap response extends it to sample 126, so the circular convolution of the IFFT equals the linear one. The top adds samples 112 to 127 of block b - 1 onto samples 0 to 15 of block b.
+
+The 8-sample delay inside h moves the pre-cursor of the pulse to the front of the response. Without it the pre-cursor would wrap into samples 120 to 127 and be added into the next block, 128 samples late.
+
+Coefficients
+~~~~~~~~~~~~
+
+The response is the RRC pulse at two samples per symbol times the inverse of the fiber's quadratic phase, H(f) = RRC(f) exp(+j pi lambda^2 D L f^2 / c), as given by the fiber model of *Receptor digital de comunicaciones ópticas de alta capacidad*, section 4.1, and of the Stuttgart dissertation on optical OFDM, section 2.1.2. We transform H to a centred impulse response, shift it by 8 samples, keep taps 0 to 16 under a window, and quantize C = DFT128(h) so that no |C[m]| exceeds 1.0. The generator's settings are listed in the model section below. Precompensation for a different link is a different table, loaded through the ring.
+
+Framing and rate
+----------------
+
+The hub has no backpressure, so the tile fixes a rate contract and flags breaches (interface note, symbol input and framing).
+
+The first draw of a stream is at D0 = 9 cycles after the first symbol. A symbol needs two cycles from the port register to the FIFO's read side, and the sparsest allowed arrival pattern, 7 symbols in every 8 cycles, falls 7 cycles behind 56 consecutive draws by the end of a frame. D0 = 7 + 2 is the smallest offset at which that pattern never finds the FIFO empty. With the burst pattern (56 consecutive symbols, then 8 idle cycles) the FIFO holds at most 9 symbols, well inside its 16 entries.
+
+A stream keeps its grid through hub stalls. Missing symbols become zeros and set ``in_underrun`` once a later symbol shows that they were late. Late symbols fall into later frames, so a stall never moves the grid or the word count. After 8 empty frames the stream closes, and a new one starts only after 512 further idle cycles. That gap is longer than the engines' and buffers' drain time (about 470 cycles), so every stream starts from an idle tile and has the same latency.
+
+Fixed-point data path
+---------------------
+
+Complex values carry I and Q as two's-complement rails. Every product with a coefficient, twiddle or gain is rounded by adding half an LSB and shifting right (floor). Sums never overflow for symbols within their 6-bit range and any table with |C[m]| at most 1.0, because the bounds below hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Rail width
+     - Value and bound
+   * - symbol
+     - 6
+     - s, from -32 to 31
+   * - FFT input
+     - 16
+     - 8s, |x| <= 362
+   * - FFT stages 1 to 6
+     - 16
+     - no scaling, |X| <= 64 * 362 = 23,170
+   * - coefficient C, twiddle W
+     - 16
+     - Q1.14, 1.0 = 16384
+   * - weighting output Y
+     - 20
+     - round(X C / 2^14), |Y| <= 23,171
+   * - IFFT stages 1 to 3
+     - 20
+     - each output halved, round((a +- b) / 2)
+   * - IFFT stages 4 to 7
+     - 20
+     - no scaling, |y| <= 16 * 23,174 = 370,784 < 2^19
+   * - overlap-add sum
+     - 21
+     - y_b[n] + y_(b-1)[112 + n] for n < 16
+   * - gain G
+     - 16
+     - Q1.14, 1.0 = 0x4000
+   * - output sample
+     - 12
+     - clip(round(sum * G / 2^15)) to -2048 .. 2047
+
+With unit gain the output is half the IFFT value. A full-scale symbol stream then peaks at about 1,000 to 1,500, which leaves the clip for the rare peaks that dispersion precompensation builds up.
+
+Both transforms are radix-2^2 decimation in frequency, computed in place and read out in bit-reversed order. In vector form, for a transform of length N (64 forward, 128 inverse), with rot = -j for the FFT and +j for the IFFT, and W_M^e = exp(-+j 2 pi e / M) with the same sign choice:
+
+.. code-block:: text
+
+   M = N
+   while M >= 4:
+       for each group of M values starting at o:
+           BF2I:  for n < M/2:  (x[o+n], x[o+n+M/2]) = (a+b, a-b)
+           BF2II: for h in 0, 1 and n < M/4, with p = o + h*M/2 + n:
+                  b = x[p+M/4], times rot when h = 1
+                  (x[p], x[p+M/4]) = (a+b, a-b)
+           if a stage follows: x[o + q*M/4 + n2] *= W_M^(n2 * r[q]), r = (0, 2, 1, 3)
+       M = M / 4
+   if M == 2: (x[o], x[o+1]) = (a+b, a-b) for every even o
+
+The FFT has pairs at M = 64, 16 and 4 and twiddles after the first two. The IFFT has pairs at M = 128, 32 and 8, twiddles after all three, and a last radix-2 stage. Its stages 1 to 3 are the two butterflies of the M = 128 pair and BF2I of the M = 32 pair. A twiddle product is (a wr - b wi + 2^13) >> 14 for I and (a wi + b wr + 2^13) >> 14 for Q, with wr = round(16384 cos(2 pi e / M)) and wi = -+round(16384 sin(2 pi e / M)), rounding halves away from zero. A product by W = 1 returns its input exactly.
+
+Latency budget
+--------------
+
+Edge 0 samples the first symbol of a stream at the tile's port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge of block 0, point 0
+   * - symbol sampled at the port register
+     - 0
+   * - first draw from the FIFO (D0)
+     - 9
+   * - top's engine-port register (dealer)
+     - 10
+   * - engine input register
+     - 11
+   * - engine output register, position 0 (L_eng = 320)
+     - 331
+   * - top capture register next to the engine
+     - 332
+   * - buffer write register
+     - 333
+   * - buffer write of position 0
+     - 334
+   * - buffer write of position 127, block complete
+     - 461
+   * - first take on time
+     - 462
+   * - first take allowed, E = 462 + 8
+     - 470
+
+The engine's latency of 320 cycles breaks down as about 80 cycles of FFT (63 of delay lines, the rest butterfly and multiplier registers), 64 cycles to fill the reorder half, a start of the reorder read that the engine control places so that the total is exactly 320, about 8 cycles of weighting and about 150 of IFFT (127 of delay lines). The reorder read may start between the last FFT write and 128 cycles after the first, a window of about 60 cycles that absorbs any change of pipeline depth without a change of the engine's latency.
+
+The take path is eight registers long: the sequencer's address register, the macro read, the read-data register, lane select and tail add, the two stages of the gain multiply, round and clip, and the output port register. L_take = 8, with no cycle to spare. The take latency is the same in every tile, so no register can be added inside the sequencer loop.
+
+E = 470 carries the margin of 8 words that the slip revision needs. The symbol-to-sample latency follows: symbol 0's pulse centre is output sample 8 (the 8-sample delay), which is word 4, taken at edge E + 4 and presented at edge E + 4 + 8 = 482.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Use
+     - Count
+     - Macro
+     - Word
+     - Access per cycle
+   * - engine
+     - spectrum reorder, two halves of 64 bins
+     - 1
+     - fakeregfile_128x64
+     - {sext32(X_I), sext32(X_Q)}
+     - 1 write, 1 read
+   * - engine
+     - IFFT stage 1 delay line, 64 words
+     - 1
+     - fakeregfile_64x64
+     - {sext32(I), sext32(Q)}
+     - 1 write, 1 read
+   * - engine
+     - coefficient tables, active and shadow
+     - 2
+     - fakeram7_128x64
+     - {sext32(C_I), sext32(C_Q)}
+     - 1 read (active) or 1 access (shadow)
+   * - top
+     - output buffers, per polarization, engine and lane (even, odd)
+     - 8
+     - fakeregfile_128x64
+     - {sext32(y_I), sext32(y_Q)}
+     - 1 write, 1 read
+
+Each macro sits behind a wrapper (ram_2p_128x64, ram_2p_64x64, ram_1p_128x64). The two-port macros' read and write clocks are both ``clk`` and their write mask is tied high. A read returns the word on the edge after its address is sampled. A read and a write of one address in one cycle are never issued.
+
+The delay line reads address a + 1 + R while it writes address a, where R is the number of registers between the macro output and the butterfly, so the loop delay is exactly 64 (a + 1 alone would give 65 with one register). The reorder buffer and the output buffers keep reads and writes in different halves.
+
+A top buffer holds the even or the odd samples of one engine's blocks, two blocks deep. Output position j of the IFFT carries sample bitrev7(j), so positions 0 to 63 go to the even lane and 64 to 127 to the odd lane, each at entry (sample >> 1) in the block's half. A take of word w reads entry w of both lanes of the current block's engine, and for w < 8 also entry 56 + w of both lanes of the other engine, which hold the tail. Every macro sees at most one read per cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - clk
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - engines, data path, sequencer, buffers, configuration
+   * - ring_clk
+     - ``ring_clk``
+     - 8.0 ns
+     - 10 ns
+     - ring node and its side of the configuration handshake
+
+The clocks are asynchronous. Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode, with 5% OCV, signed off at SS (0.63 V, 100 C) and at FF.
+
+``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through a two-stage synchronizer (reset_sync) in their own domain. Flops behind them use the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. In test mode the synchronizers pass the reset pin straight through.
+
+Configuration lives only in the core domain. The ring node holds the ring protocol state and reaches configuration through a four-phase request and acknowledge handshake whose address, data and operation are held stable while the request is high. Request and acknowledge each cross through a sync_2ff. The core's reset state, synchronized into the ring domain, tells the ring node whether the core can take a request. After a core reset the bridge waits for the request to go low before it serves a new one, and after a ring reset the node waits for the acknowledge to go low, so neither side replays a request that the other side lost.
+
+A table swap is sent to all four engines. Each switches at its next weighting boundary, so every block is weighted by one table, and the bridge acknowledges the swap only once all four report the new table on ``cfg_bank``. An engine with no block in flight gates its data path clock through clock_gate (ICGx1). Its configuration port, coefficient tables and reset logic stay on the ungated clock, so table writes and swaps are taken while the engine is idle.
+
+There are two modes. In func, ``scan_en`` and ``test_mode`` are 0. In shift, both are 1 and both clocks run at 100 MHz. Clock gates take ``scan_en`` as their test enable. The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that shift paths behind clock gates are timed and repaired, and sign-off's modes set them by case analysis.
+
+Engine port budgets
+-------------------
+
+Every engine port is registered inside the engine and at the top, and the register at the top sits next to the engine's pins. A boundary path is a clock-to-output, up to about 15 um of wire on each side, and a setup, so we split the period evenly: 500 ps outside the engine for inputs and for outputs, counted from the mean clock arrival. The top's side of these paths is timed against the engine's Liberty view.
+
+Floorplan
+---------
+
+Engine. About 105 x 105 um at 52% starting utilization, routing M1 to M5 with supply pins on M5. Pins sit on the south edge, inputs toward the west and outputs toward the east, with the scan pins at the ends. Data flow in a U: the FFT occupies the west half going north, the reorder buffer sits at the north-west edge, the two coefficient tables along the north edge, and the IFFT runs down the east half with its delay line macro at the north-east. Macros are placed flush with the core edge with their pins facing the logic they serve, and carry a halo.
+
+Top. About 460 x 155 um (3:1), long side south toward the hub. The four engines stand in a row along the north edge in the order X0, X1, Y0, Y1, with channels of at most 12 um. The south strip holds the top logic. The read sequencer sits at the middle of the south edge beside ``take`` and ``slip``. The four X buffers are placed west of it and the four Y buffers east of it, against the south edge, in pairs facing each other across a shared pin channel, so four channels serve eight macros. The gain multipliers sit beside the buffer banks where the strip's full height is free, and only round, clip and the port registers sit at the pin field. The sample pins are interleaved X and Y bit by bit in the hub's order in the middle of the south edge, and symbol pins flank them. The ring enters at the west edge and leaves at the east edge. Scan ports are on the north edge. Engine data pass through a register stage near each engine's pins before the long run to the buffers. The top routes signals to M7, and over the engines on M6 and M7.
+
+A cluster of spare gates and spare scan flops sits next to the sequencer, and the sequencer region keeps room for 300 cells for the slip revision.
+
+Power
+-----
+
+The engine's grid runs M1 rails and M2, M3 and M5 straps, with pins on M5. The top adds M6 straps that land on the engine pins and an M7 to M9 mesh fed from bumps on a regular grid, each modelled as several points over its pad area, with a row of bumps over the buffer bank.
+
+We estimate about 110 mW per tile at the typical corner, about 1.5 W/mm2 over 460 x 155 um. The eight buffer macros draw 16 mW in about 4,000 um2, about 2.5 times the tile's average density. The static IR budget of 3% per rail is split 0.5% to the engine and 2.5% to the top, because the two drops add. These power figures are estimates from the macros' 2 mW each and typical cell activity, not from a run.
+
+Sizing
+------
+
+The planned sizes are 26,000 cells per engine and 16,000 at the top, against locked ceilings of 52,000 and 32,000. The engine's outline is sized from the measured cell count at 52%. N is set from the first synthesis count, within 64 to 256; the count and the decision are recorded with the runs.

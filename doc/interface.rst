@@ -134,14 +134,16 @@ The hub must deliver symbol k = 56f + i (frame f, index i) by edge 64f + i + 7 a
      - the point is zero; the frame keeps its place on the grid
    * - a symbol is drawn after an earlier draw of the same stream found the FIFO empty
      - sticky ``in_underrun`` is set; the late symbol goes into the frame being drawn
-   * - a symbol arrives while the FIFO holds 16 symbols
+   * - a symbol arrives while the FIFO holds 16 symbols before the edge, even if a draw frees an entry at that edge
      - the symbol is dropped and sticky ``in_overrun`` is set
    * - a symbol arrives while no stream is open and fewer than 512 idle cycles have passed
      - the symbol is dropped and sticky ``rate_breach`` is set
    * - 8 consecutive frames draw no symbol
-     - the stream closes at the end of the eighth such frame; all 8 frames are processed as blocks, and the first of them carries the last tail out
+     - the stream closes at edge 9 + 64f + 63 of the eighth such frame f; all 8 frames are processed as blocks, and the first of them carries the last tail out
+   * - a symbol is still in the FIFO when the stream closes
+     - the symbol is discarded and sticky ``rate_breach`` is set
 
-A new stream is accepted only after 512 consecutive idle cycles (``sym_valid`` low) that follow the close of the previous stream or the end of a core reset. A dropped symbol restarts the count. The gap makes every engine and output buffer drain before the grid starts again, so every stream has the same latency.
+A new stream is accepted only after 512 consecutive idle cycles (``sym_valid`` low) that follow the close of the previous stream or the end of a core reset: after a close at edge c, the first symbol sampled at edge c + 513 or later, with none at edges c + 1 to c + 512, opens the next stream. A dropped symbol restarts the count. The gap makes every engine and output buffer drain before the grid starts again, so every stream has the same latency.
 
 Sample output
 -------------
@@ -160,7 +162,7 @@ The hub pulls one word per ``take``. A word holds two consecutive samples of eac
    * - planned take schedule
      - word w of frame f at edge E + 64f + w
    * - symbol-to-sample latency
-     - 482 cycles, from the edge that samples a symbol sent in the burst pattern to the edge at which its pulse centre appears, on the planned take schedule
+     - 482 cycles for symbols 0 to 51 of a frame and 490 for symbols 52 to 55, whose pulse centre falls in the tail, from the edge that samples a symbol sent in the burst pattern to the edge at which its pulse centre appears, on the planned take schedule
    * - write completion of block b
      - the last sample of block b is written at edge 461 + 64b
 

@@ -144,7 +144,7 @@ The engine's latency of 320 cycles breaks down as about 80 cycles of FFT (63 of 
 
 The take path is eight registers long: the sequencer's address register, the macro read, the read-data register, lane select and tail add, the two stages of the gain multiply, round and clip, and the output port register. L_take = 8, with no cycle to spare. The take latency is the same in every tile, so no register can be added inside the sequencer loop.
 
-E = 470 carries the margin of 8 words that the slip revision needs. The symbol-to-sample latency follows: symbol 0's pulse centre is output sample 8 (the 8-sample delay), which is word 4, taken at edge E + 4 and presented at edge E + 4 + 8 = 482.
+E = 470 carries the margin of 8 words that the slip revision needs. The symbol-to-sample latency follows: symbol 0's pulse centre is output sample 8 (the 8-sample delay), which is word 4, taken at edge E + 4 and presented at edge E + 4 + 8 = 482. The same holds for symbols 1 to 51 of a frame. The centres of symbols 52 to 55 fall into the tail and leave with words 0 to 3 of the next frame, 8 cycles later (490), because the planned take schedule pauses for 8 cycles at the frame's end.
 
 Memories
 --------

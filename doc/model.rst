@@ -1,0 +1,87 @@
+Model and coefficients
+======================
+
+The reference model computes what the tile shows at its ports, bit for bit, from the arithmetic of the plan's fixed-point data path and the framing rules of the interface note. It is written in Python with numpy and has no knowledge of the RTL. ``model/cdpc_model.py`` holds the transforms, the engine block, the block former and the overlap-add and output stage. ``model/coefgen.py`` makes the coefficient table, and ``python3 model/coefgen.py`` prints it as one {C_I[15:0], C_Q[15:0]} hex word per bin, bin 0 first. Every rail is checked against its width at every stage, and the model raises an error rather than wrap.
+
+Coefficient generator
+---------------------
+
+The target spectrum is the RRC response at two samples per symbol times the inverse fiber phase exp(+j pi lambda^2 D L f^2 / c), times the 8-sample delay exp(-j 2 pi 8 m / 128). Frequencies are signed, so bin m stands for (m - 128) when m is 64 or more. We take the impulse response on a 4096-point grid at the same sample rate, so that the RRC tails do not fold back into the kept taps, and keep taps 0 to 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - roll-off
+     - 0.25
+   * - symbol rate, sample rate
+     - 0.875 GBd, 1.75 GS/s
+   * - wavelength
+     - 1550 nm
+   * - accumulated dispersion D L
+     - 100,000 ps/nm
+   * - delay
+     - 8 samples
+   * - taps kept
+     - 17, h[0] to h[16]
+   * - window
+     - rectangular
+   * - table peak
+     - max \|C[m]\| scaled to 16383 before rounding
+
+We keep the taps unweighted, because plain truncation is the least-squares best 17-tap fit to the target and the window already holds 99.964% of the response energy, so a taper would only add in-band error. At 100,000 ps/nm the fiber phase reaches 0.75 rad at the band edge and spreads the pulse by about 1.5 samples. The window holds at least 99% of the energy up to about 800,000 ps/nm, so the figure is far from the tile's limit.
+
+The table peak is set one LSB below 1.0, so rounding both rails can never lift a bin above 1.0. The largest quantized magnitude is 16383.49 and the largest rail 16377. Without the delay the same window, centred on the pulse, holds h[-8] to h[8], and its pre-cursor wraps into samples 120 to 127 of the block. ``coefgen.py --delay 0`` makes that table for the negative test below.
+
+With unit gain and uniformly random 6-bit symbols on both rails, the output peaks at 1545 with an r.m.s. of 551 per rail over 60 frames. The worst pattern of corner symbols for this table drives one rail to -1942, so at unit gain the table never reaches the clip.
+
+Framing readings
+----------------
+
+The model takes these readings where the interface note leaves a choice:
+
+- A symbol is written into the FIFO at the edge after it is sampled, and the write sees the occupancy before that edge's draw. A symbol that meets 16 entries is dropped even if a draw frees one at the same edge. With one symbol on every cycle from edge 0 the first drop is at edge 73.
+- The close edge is the last edge of the eighth empty frame (9 + 64f + 63). A new stream opens with a symbol at least 513 edges after the close or after the last dropped symbol.
+- A symbol that is sampled while the stream is open but cannot be drawn before the close (in the last cycles of the eighth empty frame) is discarded at the close and sets ``rate_breach``.
+
+Arithmetic effects
+------------------
+
+The halving in IFFT stages 1 to 3 rounds with (s + 1) >> 1, which adds 0.25 LSB per rail on average. The four unscaled stages after them collect that bias into a fixed pattern on the first and last samples of each block. At unit gain the output carries a mean offset of about +5.3 +5.4j LSB on sample 0 of every frame and 3 to 5 LSB on samples 1 to 3, 14 and 15. It is included in every figure below.
+
+The pulse centre of a symbol drawn at index i of frame f is output sample 2i + 8 of that block. For i up to 51 that is word i + 4 of the same frame, presented 482 cycles after the symbol on the planned take schedule in the burst pattern. For i from 52 to 55 it falls in the tail and appears in words 0 to 3 of the next frame, 490 cycles after the symbol.
+
+Model test
+----------
+
+``python3 model/test_model.py`` checks the transforms against numpy, the block convolution against a direct linear convolution, the rail bounds, the framing rules and the output stage. It prints one line per test and exits non-zero on any failure. The figures below are from its run of 2026-12-19, in which all 18 tests passed.
+
+The transform bounds are worst cases, summed stage by stage from half an LSB per rail of rounding and the largest twiddle error. The convolution reference is 64 times the zero-stuffed symbols convolved with the quantized response (the IDFT of the table on signed time), which is the scale of the data path at unit gain (16 from the IFFT, 8 from the FFT input, one half at the output). Its SNR bound is the figure expected from the rounding noise, 3.9 LSB squared per complex output sample, less 6 dB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Result
+     - Bound
+   * - FFT64 against numpy, 302 vectors
+     - max error 4.83, SNR 62.9 dB
+     - 15.67
+   * - IFFT128 against numpy, 302 vectors
+     - max error 21.18, mean error power 12.6
+     - 88.95
+   * - impulse stream, 13 blocks, 9 impulses
+     - SNR 41.5 dB, every pulse centre at its word
+     - 31.5 dB
+   * - random stream, 18 blocks
+     - SNR 52.0 dB, none clipped
+     - 44.0 dB
+   * - the same streams, table without the delay
+     - 16.1 dB and 20.5 dB, check fails as it must
+     - 31.4 dB and 44.0 dB
+   * - rail peaks, 64 blocks of random, constant and corner symbols, each under four tables
+     - FFT 14,336, weighting 20,273, IFFT 15,638, overlap-add 8,829
+     - 32,768, 524,288, 524,288, 1,048,576
+
+The four tables in the bounds test are the default table, the table without the delay, a table without dispersion, and one with random phases at |C[m]| = 16383. The last sets the peaks of the weighting, IFFT and overlap-add rows, and its overlap-add peak of 8,829 would clip at unit gain.

@@ -1,0 +1,500 @@
+#!/usr/bin/env python3
+import math
+import os
+import subprocess
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cdpc_model as m
+import coefgen
+
+# Expected rounding noise, as mean power per complex sample. The IFFT's three halving
+# stages dominate: each adds 0 or 0.5 per rail, and the four unscaled stages after them
+# raise that noise 16 times in power. Twiddle and weighting products add 1/6 each.
+IFFT_NOISE = 11.3               # IFFT units squared, halving 7.0 and twiddles 4.3
+FFT_WEIGHTING_NOISE = 3.7       # IFFT units squared, FFT twiddles 3.3 and weighting 0.3 at the IFFT output
+OUTPUT_NOISE = (IFFT_NOISE + FFT_WEIGHTING_NOISE) / 4.0 + 2.0 / 12.0
+SNR_MARGIN_DB = 6.0
+
+UNITY_GAIN = 0x40000000
+RESULTS = []
+
+
+def record(name, passed, detail):
+    RESULTS.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+def run(name, test):
+    try:
+        passed, detail = test()
+    except Exception as error:
+        passed, detail = False, f"{type(error).__name__}: {error}"
+    record(name, passed, detail)
+
+
+def as_complex(pairs):
+    array = np.array(pairs, dtype=np.float64).reshape(-1, 2)
+    return array[:, 0] + 1j * array[:, 1]
+
+
+def snr_db(signal, error):
+    return 10.0 * math.log10(np.sum(np.abs(signal) ** 2) / max(np.sum(np.abs(error) ** 2), 1e-30))
+
+
+# TRANSFORM ERROR BOUNDS
+def twiddle_error(points, inverse):
+    worst = 0.0
+    M = points
+    while M >= 4:
+        for e in range(M):
+            wr, wi = m.twiddle(e, M, inverse)
+            exact = np.exp((1j if inverse else -1j) * 2 * math.pi * e / M)
+            worst = max(worst, abs((wr + 1j * wi) / m.UNITY - exact))
+        M //= 4
+    return worst
+
+
+def error_bound(stages, magnitude, delta):
+    """Worst-case error magnitude through a list of stages.
+
+    'pair' doubles the error, 'half' keeps it and adds half an LSB per rail, and
+    ('twiddle', k) adds a rounding and a twiddle error on values bounded by k times
+    the input magnitude.
+    """
+    error = 0.0
+    rounding = 0.5 * math.sqrt(2.0)
+    for stage in stages:
+        if stage == "pair":
+            error = 2.0 * error
+        elif stage == "half":
+            error = error + rounding
+        else:
+            error = error * (1.0 + delta) + rounding + stage[1] * magnitude * delta
+    return error
+
+
+FFT_STAGES = ["pair", "pair", ("twiddle", 4), "pair", "pair", ("twiddle", 16), "pair", "pair"]
+IFFT_STAGES = ["half", "half", ("twiddle", 1), "half", "pair", ("twiddle", 2), "pair", "pair", ("twiddle", 8), "pair"]
+
+
+def random_points(rng, count, limit):
+    radius = limit * np.sqrt(rng.random(count))
+    angle = 2 * math.pi * rng.random(count)
+    values = np.round(radius * np.exp(1j * angle))
+    return [(int(v.real), int(v.imag)) for v in values]
+
+
+def test_twiddles():
+    checks = [
+        m.twiddle(0, 64) == (16384, 0),
+        m.twiddle(16, 64) == (0, -16384),
+        m.twiddle(16, 64, True) == (0, 16384),
+        m.twiddle(1, 8) == (11585, -11585),
+        m.twiddle(3, 128, True) == (16207, 2404),
+        m.round_half_away(2.5) == 3,
+        m.round_half_away(-2.5) == -3,
+        m.cmul(-12345, 678, 16384, 0) == (-12345, 678),
+        m.cmul(3, 0, 8192, 0) == (2, 0),
+        m.cmul(-3, 0, 8192, 0) == (-1, 0),
+    ]
+    return all(checks), f"{sum(checks)} of {len(checks)} values as specified"
+
+
+def test_fft64():
+    rng = np.random.default_rng(64)
+    magnitude = 362.0
+    bound = error_bound(FFT_STAGES, magnitude, twiddle_error(64, False))
+    worst, signal, noise = 0.0, 0.0, 0.0
+    inputs = [random_points(rng, 64, magnitude) for _ in range(300)]
+    inputs.append([(-256, -256)] * 64)
+    inputs.append([(255, -256) if n == 5 else (0, 0) for n in range(64)])
+    for points in inputs:
+        result = as_complex(m.positions_to_natural(m.fft64(points), 6))
+        reference = np.fft.fft(as_complex(points))
+        error = result - reference
+        worst = max(worst, np.abs(error).max())
+        signal += np.sum(np.abs(reference) ** 2)
+        noise += np.sum(np.abs(error) ** 2)
+    snr = 10 * math.log10(signal / noise)
+    return worst <= bound, f"max error {worst:.2f} against bound {bound:.2f}, SNR {snr:.1f} dB, {len(inputs)} vectors"
+
+
+def test_ifft128():
+    rng = np.random.default_rng(128)
+    magnitude = 23171.0
+    bound = error_bound(IFFT_STAGES, magnitude, twiddle_error(128, True))
+    worst, noise, count = 0.0, 0.0, 0
+    inputs = [random_points(rng, 128, magnitude) for _ in range(300)]
+    inputs.append([(23170, 0)] * 128)
+    inputs.append([(16383, -16383) if n == 0 else (0, 0) for n in range(128)])
+    for bins in inputs:
+        result = as_complex(m.positions_to_natural(m.ifft128(bins), 7))
+        reference = np.fft.ifft(as_complex(bins)) * (128 / 8)
+        error = result - reference
+        worst = max(worst, np.abs(error).max())
+        noise += np.sum(np.abs(error) ** 2)
+        count += 128
+    mean_noise = noise / count
+    passed = worst <= bound and mean_noise <= 2 * IFFT_NOISE
+    return passed, (f"max error {worst:.2f} against bound {bound:.2f}, mean error power {mean_noise:.1f} "
+                    f"against {IFFT_NOISE} expected, {len(inputs)} vectors")
+
+
+def test_position_order():
+    table = [(16384, 0)] * 128
+    symbols = [(0, 0)] * 64
+    symbols[5] = (20, -7)
+    positions = m.engine_block(symbols, table)
+    found = [j for j, value in enumerate(positions) if abs(value[0]) + abs(value[1]) > 100]
+    expected = [m.bitrev(10, 7)]
+    return found == expected, f"impulse at sample 10 found at position {found}, expected {expected}"
+
+
+# REFERENCE CONVOLUTION
+def quantized_response(table):
+    """IDFT128 of the table as floats, on signed time -64 to 63."""
+    taps = np.fft.ifft(as_complex(table)) / m.UNITY
+    return np.concatenate([taps[64:], taps[:64]]), -64
+
+
+def reference_output(stream, polarization, table):
+    """64 (s_up * h), the unity-gain output that the data path scales to."""
+    response, first = quantized_response(table)
+    length = m.NEW_SAMPLES * stream.n_frames
+    output = np.zeros(length, dtype=np.complex128)
+    blocks = stream.blocks_x if polarization == "x" else stream.blocks_y
+    for frame, block in enumerate(blocks):
+        for index in range(m.BLOCK_SYMBOLS):
+            symbol = complex(*block[index])
+            if symbol == 0:
+                continue
+            start = m.NEW_SAMPLES * frame + 2 * index + first
+            low = max(start, 0)
+            high = min(start + len(response), length)
+            output[low:high] += 64.0 * symbol * response[low - start:high - start]
+    return output
+
+
+def tile_output(stream, table_x, table_y):
+    words = m.tile_words(stream.blocks_x, stream.blocks_y,
+                         [table_x] * stream.n_frames, [table_y] * stream.n_frames,
+                         UNITY_GAIN, UNITY_GAIN)
+    samples_x, samples_y = [], []
+    for x0, x1, y0, y1 in words:
+        samples_x += [m.unpack_sample(x0), m.unpack_sample(x1)]
+        samples_y += [m.unpack_sample(y0), m.unpack_sample(y1)]
+    return as_complex(samples_x), as_complex(samples_y), words
+
+
+def expected_snr(reference):
+    signal = np.mean(np.abs(reference) ** 2)
+    return 10 * math.log10(signal / OUTPUT_NOISE)
+
+
+def dr1_compare(stream, table_x, table_y):
+    """SNR of the tile model against linear convolution, and the bound it must meet."""
+    out_x, out_y, _ = tile_output(stream, table_x, table_y)
+    ref_x = reference_output(stream, "x", table_x)
+    ref_y = reference_output(stream, "y", table_y)
+    reference = np.concatenate([ref_x, ref_y])
+    result = np.concatenate([out_x, out_y])
+    clipped = int(np.sum((np.abs(result.real) >= 2047) | (np.abs(result.imag) >= 2047)))
+    return snr_db(reference, result - reference), expected_snr(reference) - SNR_MARGIN_DB, clipped
+
+
+def impulse_stream():
+    positions = [0, 23, 52, 56 + 30, 2 * 56 + 2, 2 * 56 + 54, 3 * 56 + 10, 3 * 56 + 55, 4 * 56 + 53]
+    count = 5 * 56
+    symbols_x = [(0, 0)] * count
+    symbols_y = [(0, 0)] * count
+    for n, k in enumerate(positions):
+        symbols_x[k] = (31, -32) if n % 2 else (-32, 17)
+        symbols_y[k] = (-29, 31) if n % 2 else (31, 31)
+    return m.frame_stream(m.burst_arrivals(symbols_x, symbols_y)), positions
+
+
+def random_stream(seed, frames):
+    rng = np.random.default_rng(seed)
+    count = frames * m.BLOCK_SYMBOLS
+    symbols = rng.integers(-32, 32, size=(2, count, 2)).tolist()
+    symbols_x = [tuple(s) for s in symbols[0]]
+    symbols_y = [tuple(s) for s in symbols[1]]
+    return m.frame_stream(m.burst_arrivals(symbols_x, symbols_y))
+
+
+def test_dr1_impulse():
+    table = coefgen.coefficients()
+    stream, positions = impulse_stream()
+    snr, bound, clipped = dr1_compare(stream, table, table)
+
+    out_x, _, _ = tile_output(stream, table, table)
+    misplaced = []
+    for k in positions:
+        frame, index = divmod(k, m.BLOCK_SYMBOLS)
+        centre = 2 * m.pulse_centre_word(frame, index)
+        window = np.abs(out_x[centre - 6:centre + 7])
+        if int(np.argmax(window)) != 6:
+            misplaced.append(k)
+    passed = snr >= bound and not misplaced
+    return passed, (f"SNR {snr:.1f} dB against bound {bound:.1f} dB, {stream.n_frames} blocks, "
+                    f"{len(positions)} impulses, pulse centres misplaced {misplaced}")
+
+
+def test_dr1_random():
+    table = coefgen.coefficients()
+    stream = random_stream(11, 10)
+    snr, bound, clipped = dr1_compare(stream, table, table)
+    return snr >= bound, f"SNR {snr:.1f} dB against bound {bound:.1f} dB, {stream.n_frames} blocks, {clipped} clipped"
+
+
+def test_dr1_rejects_undelayed_table():
+    table = coefgen.coefficients(delay=0)
+    results = []
+    for name, stream in (("impulse", impulse_stream()[0]), ("random", random_stream(11, 10))):
+        snr, bound, _ = dr1_compare(stream, table, table)
+        results.append((name, snr, bound))
+    passed = all(snr < bound for _, snr, bound in results)
+    detail = ", ".join(f"{name} SNR {snr:.1f} dB against bound {bound:.1f} dB" for name, snr, bound in results)
+    return passed, f"check fails as it must without the 8-sample delay: {detail}"
+
+
+# BOUNDS
+def worst_case_symbols(table, centre):
+    """Corner symbols that drive the I rail of one output sample as far negative as they can."""
+    response, first = quantized_response(table)
+    symbols = []
+    for index in range(64):
+        tap = centre - 2 * index - first
+        if index >= m.BLOCK_SYMBOLS or not 0 <= tap < len(response):
+            symbols.append((0, 0))
+            continue
+        value = response[tap]
+        symbols.append((-32 if value.real > 0 else 31, 31 if value.imag > 0 else -32))
+    return symbols
+
+
+def test_bounds():
+    rng = np.random.default_rng(7)
+    peaks = {}
+    tables = [coefgen.coefficients(), coefgen.coefficients(delay=0), coefgen.coefficients(dispersion=0.0)]
+    phases = np.exp(2j * math.pi * rng.random(128))
+    tables.append([(int(round(16383 * p.real)), int(round(16383 * p.imag))) for p in phases])
+
+    blocks = [[tuple(s) for s in rng.integers(-32, 32, size=(64, 2)).tolist()] for _ in range(60)]
+    for block in blocks:
+        block[56:] = [(0, 0)] * 8
+    blocks.append([(-32, -32)] * 56 + [(0, 0)] * 8)
+    blocks.append([(31, -32)] * 56 + [(0, 0)] * 8)
+    blocks.append([((-32, 31) if n % 2 else (31, -32)) for n in range(56)] + [(0, 0)] * 8)
+    blocks.append(worst_case_symbols(tables[0], 60))
+
+    for table in tables:
+        m.tile_words(blocks, blocks, [table] * len(blocks), [table] * len(blocks),
+                     UNITY_GAIN, UNITY_GAIN, peaks)
+    limits = {"fft": 1 << 15, "weighting": 1 << 19, "ifft": 1 << 19, "overlap-add": 1 << 20}
+    detail = ", ".join(f"{point} {peaks[point]} of {limits[point]}" for point in limits)
+    return all(peaks[p] < limits[p] for p in limits), f"{len(blocks) * len(tables)} blocks per polarization, peak rails: {detail}"
+
+
+def test_overflow_raises():
+    caught = []
+    try:
+        m.ifft128([((1 << 19) - 1, -(1 << 19))] * 128)
+    except m.RailOverflow:
+        caught.append("ifft")
+    try:
+        m.engine_block([(32, 0)] + [(0, 0)] * 63, [(16384, 0)] * 128)
+    except m.RailOverflow:
+        caught.append("symbol")
+    try:
+        m.fft64([(32767, 32767)] * 64)
+    except m.RailOverflow:
+        caught.append("fft")
+    return caught == ["ifft", "symbol", "fft"], f"overflow raised for {caught}"
+
+
+# FRAMING
+def numbered_symbols(count):
+    symbols_x = [((k % 63) - 31, (k // 63) % 63 - 31) for k in range(count)]
+    symbols_y = [(-(k % 31), k % 29) for k in range(count)]
+    return symbols_x, symbols_y
+
+
+def placements_in_order(stream, count):
+    return stream.placement == [divmod(k, m.BLOCK_SYMBOLS) for k in range(count)]
+
+
+def test_burst_and_sparse():
+    count = 3 * 56 + 20
+    symbols_x, symbols_y = numbered_symbols(count)
+    results = []
+    for pattern in (m.burst_arrivals, m.sparse_arrivals):
+        stream = m.frame_stream(pattern(symbols_x, symbols_y))
+        frames = 4 + m.CLOSE_FRAMES
+        results.append(placements_in_order(stream, count)
+                       and not (stream.in_underrun or stream.in_overrun or stream.rate_breach)
+                       and stream.n_frames == frames
+                       and stream.close_edge == m.frame_end_edge(frames - 1)
+                       and stream.blocks_x[1][7] == symbols_x[56 + 7]
+                       and stream.blocks_y[3][56:] == [(0, 0)] * 8)
+    return all(results), f"burst {results[0]}, 7 in 8 {results[1]}, {count} symbols"
+
+
+def test_deadline():
+    count = 2 * 56
+    symbols_x, symbols_y = numbered_symbols(count)
+    on_time = [(0, symbols_x[0], symbols_y[0])]
+    on_time += [(64 * (k // 56) + k % 56 + 7, symbols_x[k], symbols_y[k]) for k in range(1, count)]
+    good = m.frame_stream(on_time)
+    late = on_time[:30] + [(edge + 1, sx, sy) for edge, sx, sy in on_time[30:]]
+    bad = m.frame_stream(late)
+    passed = (placements_in_order(good, count) and not good.in_underrun
+              and bad.in_underrun and bad.blocks_x[0][30] == (0, 0) and bad.placement[30] == (0, 31))
+    return passed, (f"deadline 64f+i+7 met: underrun {good.in_underrun}; one cycle late from symbol 30: "
+                    f"underrun {bad.in_underrun}, symbol 30 drawn at {bad.placement[30]}")
+
+
+def test_stall():
+    count = 4 * 56
+    symbols_x, symbols_y = numbered_symbols(count)
+    arrivals = m.burst_arrivals(symbols_x, symbols_y)
+    stalled = arrivals[:100] + [(edge + 12, sx, sy) for edge, sx, sy in arrivals[100:]]
+    stream = m.frame_stream(stalled)
+    reference = m.frame_stream(arrivals)
+    first_late = stream.placement[100]
+    passed = (stream.in_underrun and not stream.in_overrun
+              and stream.n_frames == reference.n_frames + 1
+              and first_late == (1, 100 - 56 + 5)
+              and stream.blocks_x[1][44:49] == [(0, 0)] * 5)
+    return passed, (f"12-cycle stall before symbol 100: underrun {stream.in_underrun}, symbol 100 at "
+                    f"{first_late}, {stream.n_frames} frames against {reference.n_frames} unstalled")
+
+
+def test_overrun():
+    count = 200
+    symbols_x, symbols_y = numbered_symbols(count)
+    stream = m.frame_stream([(k, symbols_x[k], symbols_y[k]) for k in range(count)])
+    drawn = [k for k in range(count) if stream.placement[k] is not None]
+    dropped = count - len(drawn)
+    in_order = [stream.placement[k] for k in drawn] == sorted(stream.placement[k] for k in drawn)
+    first_drop = next((edge for edge, name in stream.events if name == "in_overrun"), None)
+    passed = stream.in_overrun and dropped > 0 and in_order and first_drop == 73
+    return passed, f"one symbol per cycle: {dropped} dropped, first drop at edge {first_drop}, drawn in order {in_order}"
+
+
+def test_close_and_restart():
+    count = 56
+    symbols_x, symbols_y = numbered_symbols(count + 3)
+    arrivals = m.burst_arrivals(symbols_x[:count], symbols_y[:count])
+    close_edge = m.frame_end_edge(m.CLOSE_FRAMES)
+    early = arrivals + [(close_edge + 200, symbols_x[count], symbols_y[count]),
+                        (close_edge + 200 + 513, symbols_x[count + 1], symbols_y[count + 1])]
+    stream = m.frame_stream(early)
+    late = [close_edge + 512, close_edge + 1024, close_edge + 1024 + 513]
+    edge_case = m.frame_stream(arrivals + [(edge, symbols_x[count + n], symbols_y[count + n])
+                                           for n, edge in enumerate(late)])
+    limited = m.frame_stream(m.burst_arrivals(*numbered_symbols(5 * 56)), n_frames=3)
+    stranded = m.frame_stream(arrivals + [(close_edge - 3, symbols_x[count], symbols_y[count])])
+    passed = (stream.close_edge == close_edge and stream.n_frames == 1 + m.CLOSE_FRAMES
+              and stranded.close_edge == close_edge and stranded.rate_breach
+              and stranded.placement[count] is None and not stranded.in_underrun
+              and stream.rate_breach and stream.next_start == count + 1
+              and edge_case.rate_breach and edge_case.next_start == count + 2
+              and limited.n_frames == 3 and limited.close_edge is None)
+    return passed, (f"close at edge {stream.close_edge}, symbol 200 cycles later breach {stream.rate_breach}, "
+                    f"next stream opens at arrival {stream.next_start}; symbols at close + 512 and 512 later "
+                    f"dropped, next at 513 later opens arrival {edge_case.next_start}; symbol 3 edges "
+                    f"before the close breach {stranded.rate_breach}")
+
+
+# OUTPUT
+def test_gain_and_swap():
+    table_a = coefgen.coefficients()
+    table_b = coefgen.coefficients(dispersion=0.0)
+    stream = random_stream(5, 6)
+    frames = stream.n_frames
+    unity = m.tile_words(stream.blocks_x, stream.blocks_y, [table_a] * frames, [table_a] * frames)
+    rotated = m.tile_words(stream.blocks_x, stream.blocks_y, [table_a] * frames, [table_a] * frames,
+                           0x00004000, 0xC0000000)
+    worst = 0
+    for plain, turned in zip(unity, rotated):
+        for port in range(4):
+            i, q = m.unpack_sample(plain[port])
+            ti, tq = m.unpack_sample(turned[port])
+            expected = (-q, i) if port < 2 else (-i, -q)
+            worst = max(worst, abs(ti - expected[0]), abs(tq - expected[1]))
+
+    swapped = m.tile_words(stream.blocks_x, stream.blocks_y,
+                           [table_a] * 3 + [table_b] * (frames - 3), [table_a] * frames)
+    all_b = m.tile_words(stream.blocks_x, stream.blocks_y, [table_b] * frames, [table_a] * frames)
+    per = m.WORDS_PER_FRAME
+    swap_ok = (swapped[:3 * per] == unity[:3 * per]
+               and [w[:2] for w in swapped[3 * per + 8:]] == [w[:2] for w in all_b[3 * per + 8:]]
+               and [w[2:] for w in swapped] == [w[2:] for w in unity])
+    return worst <= 1 and swap_ok, f"gain j on X and -1 on Y within {worst} LSB, table swap at block 3 {swap_ok}"
+
+
+def test_packing():
+    values = [(-2048, 2047), (-1, 0), (5, -6)]
+    ok = all(m.unpack_sample(m.pack_sample(i, q)) == (i, q) for i, q in values)
+    ok = ok and m.pack_sample(-1, 0) == 0xFFF000 and m.pack_symbol(-32, 31) == 0x81F
+    ok = ok and m.unpack_symbol(0x81F) == (-32, 31) and m.unpack_pair16(0xC0004000) == (-16384, 16384)
+    return ok, "sample, symbol and register words round-trip"
+
+
+# COEFFICIENTS
+def test_coefficients():
+    table = coefgen.coefficients()
+    magnitude = max(math.hypot(ci, cq) for ci, cq in table)
+    rail = max(max(abs(ci), abs(cq)) for ci, cq in table)
+    energy = coefgen.energy_captured()
+    passed = magnitude <= 16384 and rail <= 16384 and magnitude >= 16382 and energy >= 0.99
+    return passed, (f"max |C| {magnitude:.2f}, max rail {rail}, energy in 17 taps {100 * energy:.3f}% "
+                    f"at {coefgen.DEFAULTS['dispersion']:.0f} ps/nm")
+
+
+def test_coefgen_command():
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "coefgen.py")
+    lines = subprocess.run([sys.executable, script], capture_output=True, text=True, check=True).stdout.split()
+    words = [int(line, 16) for line in lines if len(line) == 8]
+    expected = coefgen.table_words(coefgen.coefficients())
+    return words == expected and len(lines) == 128, f"{len(lines)} words printed, match {words == expected}"
+
+
+TESTS = [
+    ("twiddles", test_twiddles),
+    ("fft64_against_numpy", test_fft64),
+    ("ifft128_against_numpy", test_ifft128),
+    ("output_position_order", test_position_order),
+    ("dr1_impulse_stream", test_dr1_impulse),
+    ("dr1_random_stream", test_dr1_random),
+    ("dr1_rejects_undelayed_table", test_dr1_rejects_undelayed_table),
+    ("rail_bounds", test_bounds),
+    ("overflow_raises", test_overflow_raises),
+    ("framing_burst_and_sparse", test_burst_and_sparse),
+    ("framing_deadline", test_deadline),
+    ("framing_stall", test_stall),
+    ("framing_overrun", test_overrun),
+    ("framing_close_and_restart", test_close_and_restart),
+    ("gain_and_table_swap", test_gain_and_swap),
+    ("port_packing", test_packing),
+    ("coefficient_table", test_coefficients),
+    ("coefgen_command", test_coefgen_command),
+]
+
+
+def main():
+    for name, test in TESTS:
+        run(name, test)
+    passed = sum(RESULTS)
+    failed = len(RESULTS) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

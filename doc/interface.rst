@@ -215,11 +215,11 @@ A node handles each frame as follows.
    * - request with hop count above 0
      - forwarded with the hop count less one
    * - request with hop count 0
-     - executed; the node then sends the frame on as a response with bit 7 set, the data bytes holding the read data (reads) or the written data (writes), and bit 6 set if the request failed
+     - executed; the node then sends the frame on as a response with byte 0 cleared, bit 7 of byte 1 set, bit 6 set if the request failed, bits 5 to 2 as received, and the data bytes holding the read data (reads) or the written data (writes)
    * - fewer than 8 bytes
-     - sticky ring ``frame_error`` is set; a frame for this tile is discarded, one passing through leaves as it came
-   * - any frame that starts while this node executes a request or sends its response
-     - discarded; sticky ring ``busy_drop`` is set
+     - sticky ring ``frame_error`` is set; a frame for this tile is discarded, one passing through leaves cut at the same byte, with its hop count already decremented; a frame cut after byte 0 is forwarded unchanged
+   * - any frame that starts after the last byte of a request for this node and before the last byte of its response has left
+     - discarded; sticky ring ``busy_drop`` is set (and ``frame_error`` too if it is also cut short)
 
 A forwarded byte sampled at ring edge e leaves on ``ring_out_data`` at ring edge e + 3. A response leaves within 40 ring cycles of the request's last byte. The controller keeps at least 32 ring cycles between the first bytes of two frames, and sends nothing after a ``TABLE`` swap until its response has come back, so a node never drops a frame in normal use. Byte 1 bits 5 to 2 are ignored. An operation code of 2 or 3, a write to a read-only register, an unmapped address, or a request that needs the core domain while it is in reset, fails.
 
@@ -332,7 +332,9 @@ Both resets are asynchronous to assert and are released through a two-stage sync
    * - first cycle after either reset
      - every port accepts a transfer: a symbol (dropped with ``rate_breach`` after a core reset), a take (an early take), or the first byte of a ring frame
 
-A ring request is executed after its last byte, at least 8 ring cycles after its first. A core reset released before the first byte of a frame is therefore always over when that frame reaches the core domain.
+The synchronizer releases the domain at the second rising edge of its clock after the reset pin rises, so the third edge is the first at which the ports sample. A ring request is executed after its last byte, at least 8 ring cycles after its first. A core reset released before the first byte of a frame is therefore always over when that frame reaches the core domain.
+
+A core reset shorter than a ring period may not be seen by the ring node. A request that gets no acknowledge from the core domain within 26 ring cycles therefore fails, so the handshake can never hang. A request abandoned by a ring reset is completed in the core domain but not acknowledged. Failed requests return data 0.
 
 Engine ports
 ------------

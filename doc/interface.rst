@@ -176,9 +176,13 @@ Each take advances the reader by one word, whether its data are good or not. The
    * - a take at edge t reads block b and the last sample of block b was written at edge t - 1 or earlier
      - normal word
    * - a take at edge t reads block b and block b is not yet complete (t <= 461 + 64b)
-     - the word is zero and sticky ``out_underrun`` is set
-   * - a take reads block b after the writer has started block b + 4, or reads word w < 8 of block b after the writer has started block b + 3
-     - the data are not specified and sticky ``out_overrun`` is set
+     - the word is zero and sticky ``out_underrun`` is set; the buffers are not read
+   * - a take at edge t reads block b and the writer's first write of block b + 4 was at edge t - 1 or earlier, or of block b + 3 for a word w < 8
+     - the data are not specified and sticky ``out_overrun`` is set; the buffers are not read
+   * - a take at edge t whose reads (at edge t + 2) meet the first three writes of that block
+     - not flagged; the data are not specified
+   * - a take sampled at edge 0 or 1 of a stream
+     - ignored; the reader starts at word 0 of block 0
    * - no take
      - ``smp_*`` hold their value
 

@@ -1,0 +1,111 @@
+{
+  "top": "cdpc_tile",
+  "files": [
+    "rtl/csa_18to2.v",
+    "rtl/csa_7to2.v",
+    "rtl/cmul.v",
+    "rtl/twiddle_rom_ifft32.v",
+    "rtl/twiddle_rom_ifft128.v",
+    "rtl/twiddle_rom_fft16.v",
+    "rtl/twiddle_rom_fft64.v",
+    "rtl/sdf_twiddle8.v",
+    "rtl/ram_2p_64x64.v",
+    "rtl/ram_1p_128x64.v",
+    "rtl/sdf_twiddle.v",
+    "rtl/sdf_bf2ii.v",
+    "rtl/sdf_bf2i.v",
+    "rtl/engine_out.v",
+    "rtl/ifft128.v",
+    "rtl/bin_weight.v",
+    "rtl/coef_bank.v",
+    "rtl/spectrum_reorder.v",
+    "rtl/fft64.v",
+    "rtl/clock_gate.v",
+    "rtl/engine_ctrl.v",
+    "rtl/out_stage.v",
+    "rtl/overlap_gain.v",
+    "rtl/ram_2p_128x64.v",
+    "rtl/read_sequencer.v",
+    "rtl/obuf_write.v",
+    "rtl/cdpc_engine.v",
+    "rtl/engine_dealer.v",
+    "rtl/block_former.v",
+    "rtl/status.v",
+    "rtl/cfg_bridge.v",
+    "rtl/ring_node.v",
+    "rtl/sync_2ff.v",
+    "rtl/reset_sync.v",
+    "rtl/cdpc_tile.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cdpc_tb",
+    "files": [
+      "tb/cdpc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=restart",
+      "+test=stall",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=swap",
+      "+test=takes",
+      "+test=ring",
+      "+test=isolated",
+      "+test=rate"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/cdpc_model.py",
+  "macros": [
+    "cdpc_engine",
+    "fakeram7_128x64",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "flow/cdpc_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1467 @@
+`timescale 1ns/1ps
+
+module cdpc_tb;
+
+  // SPECIFIED TIMING
+  localparam int FRAME = 64;
+  localparam int WORDS = 56;
+  localparam int CLOSE_FRAMES = 8;
+  localparam int TAKE_LATENCY = 8;
+  localparam int WRITE_START = 334;
+  localparam int WRITE_DONE = 461;
+  localparam int FIRST_DRAW = 9;
+  localparam int PULSE_LATENCY = 482;
+  localparam int PULSE_CENTRE = 8;           // output sample of the pulse centre
+  localparam int PULSE_TAPS = 17;
+  localparam int RESPONSE_LIMIT = 40;        // ring cycles from a request's last byte
+  localparam int FRAME_SPACING = 32;         // ring cycles between first bytes
+  localparam int FLAG_DELAY = 16;            // core cycles allowed from an event to its sticky bit
+  localparam int OPEN_MARGIN = 16;           // core cycles allowed around a stream's open and close
+  localparam int RESET_SETTLE = 3;           // core edges for smp_* to reach zero in reset
+  localparam real RING_PERIOD = 8.0;
+  localparam real RING_PHASE = 5.3;          // keeps ring edges off the core edges
+  localparam int WATCHDOG_CYCLES = 200000;
+
+  // REGISTER MAP
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_TABLE = 16'h0001;
+  localparam logic [15:0] REG_STATUS = 16'h0002;
+  localparam logic [15:0] REG_GAIN_X = 16'h0010;
+  localparam logic [15:0] REG_GAIN_Y = 16'h0011;
+  localparam logic [15:0] REG_COEF_X = 16'h0100;
+  localparam logic [15:0] REG_COEF_Y = 16'h0200;
+  localparam logic [15:0] REG_COEF_XY = 16'h0300;
+  localparam logic [15:0] REG_RING_STATUS = 16'h8000;
+  localparam logic [31:0] DESIGN_ID = 32'h43445043;
+  localparam logic [31:0] UNITY_GAIN = 32'h40000000;
+  localparam logic [1:0] OP_WRITE = 2'd0;
+  localparam logic [1:0] OP_READ = 2'd1;
+
+  // STATUS BITS
+  localparam int IN_UNDERRUN = 0;
+  localparam int IN_OVERRUN = 1;
+  localparam int RATE_BREACH = 2;
+  localparam int OUT_UNDERRUN = 3;
+  localparam int OUT_OVERRUN = 4;
+  localparam int CORE_RESET = 5;
+  localparam int FLAGS = 6;
+  localparam int STREAM_OPEN = 8;
+
+  // TAKE CLASSES
+  localparam int NORMAL = 0;
+  localparam int ZERO = 1;
+  localparam int FREE = 2;
+
+  // PLAN FIELDS
+  localparam int PLAN_ARRIVALS = 0;
+  localparam int PLAN_TAKES = 1;
+  localparam int PLAN_STREAMS = 2;
+  localparam int PLAN_GAIN_X = 3;
+  localparam int PLAN_GAIN_Y = 4;
+  localparam int PLAN_RESET_ASSERT = 5;
+  localparam int PLAN_RESET_RELEASE = 6;
+  localparam int PLAN_SWAP = 7;
+  localparam int PLAN_STREAM = 8;            // ten words a stream
+  localparam int NONE = -1;
+  localparam int SILENT = 255;               // take that no stream answers
+  localparam int IGNORED = 254;              // take at edge 0 or 1 of a stream
+  localparam int UNFLAGGED = 2;              // edges before a first write at which a read is unspecified but not flagged
+
+  // PORTS
+  logic        clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic        sym_valid = 1'b0;
+  logic [11:0] sym_x = 12'h000;
+  logic [11:0] sym_y = 12'h000;
+  logic        take = 1'b0;
+  logic        slip = 1'b0;
+  wire  [23:0] smp_x0;
+  wire  [23:0] smp_x1;
+  wire  [23:0] smp_y0;
+  wire  [23:0] smp_y1;
+  logic [7:0]  ring_in_data = 8'h00;
+  logic        ring_in_valid = 1'b0;
+  wire  [7:0]  ring_out_data;
+  wire         ring_out_valid;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [19:0] scan_in = 20'h00000;
+  wire  [19:0] scan_out;
+
+  cdpc_tile dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .sym_valid      (sym_valid),
+    .sym_x          (sym_x),
+    .sym_y          (sym_y),
+    .take           (take),
+    .slip           (slip),
+    .smp_x0         (smp_x0),
+    .smp_x1         (smp_x1),
+    .smp_y0         (smp_y0),
+    .smp_y1         (smp_y1),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // CLOCKS
+  real period_ns = 1.0;
+  int  cycle = 0;                            // clk edges so far
+  int  ring_cycle = 0;                       // ring_clk edges so far
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(RING_PHASE);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+  end
+
+  // VERDICT
+  string test_name = "workload";
+  int    errors = 0;
+
+  bit finished = 1'b0;
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string text);
+    if (finished) begin
+      return;
+    end
+    errors = errors + 1;
+    $display("ERROR at core edge %0d, ring edge %0d: %s", cycle, ring_cycle, text);
+    if (errors >= 12) begin
+      finish_run();
+    end
+  endtask
+
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
+    fail($sformatf("watchdog: no verdict after %0d core cycles", WATCHDOG_CYCLES));
+    finish_run();
+  end
+
+  // VECTORS
+  logic [31:0] plan [0:63];
+  logic [55:0] arrival [0:4095];             // {edge, sym_x, sym_y}
+  logic [55:0] take_list [0:4095];           // {edge, stream, word}
+  logic [95:0] expected [0:4095];            // {smp_x0, smp_x1, smp_y0, smp_y1}
+  logic [95:0] expected_new [0:4095];        // swap: every block on the new table
+  logic [95:0] expected_mixed [0:4095];      // swap: new table, tail from the old one
+  logic [95:0] observed [0:4095];
+  logic [31:0] table_a [0:127];
+  logic [31:0] table_b [0:127];
+  int arrivals = 0;
+  int takes = 0;
+  int streams = 0;
+
+  function automatic string case_file(input string suffix);
+    return {"tests/cases/", test_name, "_", suffix, ".hex"};
+  endfunction
+
+  task automatic need_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"missing vector file ", path, " (run tests/cases/gen_cases.py)"});
+      finish_run();
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_vectors();
+    need_file(case_file("plan"));
+    $readmemh(case_file("plan"), plan);
+    arrivals = plan[PLAN_ARRIVALS];
+    takes = plan[PLAN_TAKES];
+    streams = plan[PLAN_STREAMS];
+    if (arrivals > 0) begin
+      need_file(case_file("sym"));
+      $readmemh(case_file("sym"), arrival);
+    end
+    if (takes > 0) begin
+      need_file(case_file("take"));
+      $readmemh(case_file("take"), take_list);
+      need_file(case_file("words"));
+      $readmemh(case_file("words"), expected);
+    end
+    if (test_name == "swap") begin
+      need_file(case_file("b"));
+      $readmemh(case_file("b"), expected_new);
+      need_file(case_file("ab"));
+      $readmemh(case_file("ab"), expected_mixed);
+    end
+    need_file("tests/cases/table_a.hex");
+    $readmemh("tests/cases/table_a.hex", table_a);
+    need_file("tests/cases/table_b.hex");
+    $readmemh("tests/cases/table_b.hex", table_b);
+  endtask
+
+  function automatic int stream_field(input int stream, input int field);
+    return int'(plan[PLAN_STREAM + 10 * stream + field]);
+  endfunction
+
+  function automatic int stream_start(input int stream);
+    return stream_field(stream, 0);
+  endfunction
+
+  function automatic int stream_frames(input int stream);
+    return stream_field(stream, 1);
+  endfunction
+
+  function automatic int stream_close(input int stream);
+    return stream_field(stream, 2);
+  endfunction
+
+  function automatic int word_base(input int stream);
+    return stream_field(stream, 3);
+  endfunction
+
+  function automatic int take_edge(input int index);
+    return int'(take_list[index][55:24]);
+  endfunction
+
+  function automatic int take_stream(input int index);
+    return int'(take_list[index][23:16]);
+  endfunction
+
+  function automatic int take_word(input int index);
+    return int'(take_list[index][15:0]);
+  endfunction
+
+  // TEST TIMELINE
+  int origin = 1000000000;                   // core edge of the test's edge 0
+  bit traffic_on = 1'b0;
+  int reset_from = -1;                       // first core edge in a core reset
+  int reset_to = -1;                         // first core edge after it
+
+  function automatic int at(input int tick);
+    return origin + tick;
+  endfunction
+
+  task automatic wait_edge(input int tick);
+    while (cycle < at(tick)) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // STICKY FLAG BOOKKEEPING
+  int event_time [0:FLAGS-1][0:255];
+  int event_count [0:FLAGS-1];
+  int clear_from [0:FLAGS-1];
+  int clear_to [0:FLAGS-1];
+
+  initial begin
+    for (int flag = 0; flag < FLAGS; flag++) begin
+      event_count[flag] = 0;
+      clear_from[flag] = -1000000;
+      clear_to[flag] = -1000000;
+    end
+  end
+
+  task automatic note_event(input int flag, input int time_edge);
+    int count;
+    count = event_count[flag];
+    if (count > 0 && event_time[flag][count - 1] == time_edge) begin
+      return;
+    end
+    if (count == 256) begin
+      event_time[flag][255] = time_edge;
+      return;
+    end
+    event_time[flag][count] = time_edge;
+    event_count[flag] = count + 1;
+  endtask
+
+  task automatic note_clear(input int flag, input int from_edge, input int to_edge);
+    clear_from[flag] = from_edge;
+    clear_to[flag] = to_edge;
+  endtask
+
+  // 1 set, 0 clear, -1 either, for a read whose core access lies between request and response
+  function automatic int flag_expectation(input int flag, input int request, input int response);
+    bit sure;
+    bit maybe;
+    int when;
+    sure = 1'b0;
+    maybe = 1'b0;
+    for (int index = 0; index < event_count[flag]; index++) begin
+      when = event_time[flag][index];
+      if (when > clear_to[flag] && when + FLAG_DELAY < request) begin
+        sure = 1'b1;
+      end else if (when >= clear_from[flag] - FLAG_DELAY && when <= response) begin
+        maybe = 1'b1;
+      end
+    end
+    if (sure) begin
+      return 1;
+    end
+    return maybe ? -1 : 0;
+  endfunction
+
+  function automatic int open_until(input int stream);
+    int close;
+    close = stream_close(stream);
+    if (stream == 0 && reset_from >= 0) begin
+      return reset_from;
+    end
+    return close == NONE ? 2000000000 : at(close);
+  endfunction
+
+  function automatic int open_expectation(input int request, input int response);
+    int verdict;
+    int from_edge;
+    int to_edge;
+    verdict = 0;
+    for (int stream = 0; stream < streams; stream++) begin
+      from_edge = at(stream_start(stream));
+      to_edge = open_until(stream);
+      if (request >= from_edge + OPEN_MARGIN && response <= to_edge - OPEN_MARGIN) begin
+        return 1;
+      end
+      if (!(response < from_edge - OPEN_MARGIN || request > to_edge + OPEN_MARGIN)) begin
+        verdict = -1;
+      end
+    end
+    return verdict;
+  endfunction
+
+  // SYMBOL PLAYER
+  int next_arrival = 0;
+
+  always @(negedge clk) begin
+    if (traffic_on && next_arrival < arrivals && at(int'(arrival[next_arrival][55:24])) == cycle + 1) begin
+      sym_valid = 1'b1;
+      sym_x = arrival[next_arrival][23:12];
+      sym_y = arrival[next_arrival][11:0];
+      next_arrival = next_arrival + 1;
+    end else begin
+      sym_valid = 1'b0;
+      sym_x = 12'h000;
+      sym_y = 12'h000;
+    end
+  end
+
+  // TAKE PLAYER
+  int  next_take = 0;
+  bit  check_valid [0:31];
+  int  check_class [0:31];
+  int  check_word [0:31];
+  int  check_stream [0:31];
+  int  check_edge [0:31];
+  logic [95:0] check_value [0:31];
+  int  early_takes = 0;
+  int  late_takes = 0;
+  int  normal_takes [0:3];
+  bit  slip_wiggle = 1'b0;                   // slip is not read in the base revision
+
+  initial begin
+    for (int slot = 0; slot < 32; slot++) begin
+      check_valid[slot] = 1'b0;
+    end
+    for (int stream = 0; stream < 4; stream++) begin
+      normal_takes[stream] = 0;
+    end
+  end
+
+  task automatic schedule_check(input int index, input int tick);
+    int stream;
+    int word;
+    int relative;
+    int block;
+    int offset;
+    int slot;
+    int late_all;
+    int late_tail;
+    stream = take_stream(index);
+    word = take_word(index);
+    if (stream == IGNORED) begin
+      return;
+    end
+    slot = (tick + TAKE_LATENCY) % 32;
+    check_valid[slot] = 1'b1;
+    check_word[slot] = word;
+    check_stream[slot] = stream;
+    check_edge[slot] = tick;
+    check_value[slot] = 96'd0;
+    if (stream == SILENT) begin
+      check_class[slot] = ZERO;
+      if (reset_to >= 0 && tick >= reset_to) begin
+        note_event(OUT_UNDERRUN, tick);
+      end
+      return;
+    end
+    relative = tick - at(stream_start(stream));
+    block = word / WORDS;
+    offset = word % WORDS;
+    late_all = WRITE_START + FRAME * (block + 4);
+    late_tail = WRITE_START + FRAME * (block + 3);
+    if (relative <= WRITE_DONE + FRAME * block) begin
+      check_class[slot] = ZERO;
+      early_takes = early_takes + 1;
+      note_event(OUT_UNDERRUN, tick);
+    end else if (relative > late_all || (offset < 8 && relative > late_tail)) begin
+      check_class[slot] = FREE;
+      late_takes = late_takes + 1;
+      note_event(OUT_OVERRUN, tick);
+    end else if (relative >= late_all - UNFLAGGED || (offset < 8 && relative >= late_tail - UNFLAGGED)) begin
+      check_class[slot] = FREE;
+    end else begin
+      check_class[slot] = NORMAL;
+      check_value[slot] = expected[word_base(stream) + word];
+      normal_takes[stream] = normal_takes[stream] + 1;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (traffic_on && next_take < takes && at(take_edge(next_take)) == cycle + 1) begin
+      take = 1'b1;
+      slip = slip_wiggle && (take_word(next_take) % 7 == 3);
+      schedule_check(next_take, cycle + 1);
+      next_take = next_take + 1;
+    end else begin
+      take = 1'b0;
+      slip = slip_wiggle && (cycle % 5 == 0);
+    end
+  end
+
+  // OUTPUT CHECKER
+  bit          checking = 1'b0;
+  logic [95:0] shown = 96'd0;
+  int          good_words [0:3];
+  int          data_good_words = 0;
+  int          words_compared = 0;
+  int          zero_words = 0;
+  int          free_words = 0;
+
+  initial begin
+    for (int stream = 0; stream < 4; stream++) begin
+      good_words[stream] = 0;
+    end
+  end
+
+  function automatic bit reset_settling(input int tick);
+    return reset_from >= 0 && tick >= reset_from && tick < reset_from + RESET_SETTLE;
+  endfunction
+
+  function automatic bit reset_holds(input int tick);
+    return reset_from >= 0 && tick >= reset_from + RESET_SETTLE && tick <= reset_to;
+  endfunction
+
+  function automatic string word_text(input logic [95:0] value);
+    return $sformatf("%06x %06x %06x %06x", value[95:72], value[71:48], value[47:24], value[23:0]);
+  endfunction
+
+  task automatic mismatch(input int slot, input logic [95:0] seen, input logic [95:0] wanted);
+    fail($sformatf("stream %0d word %0d (frame %0d word %0d), take at edge %0d: smp_x0 x1 y0 y1 = %s, expected %s",
+                   check_stream[slot], check_word[slot], check_word[slot] / WORDS, check_word[slot] % WORDS,
+                   check_edge[slot] - origin, word_text(seen), word_text(wanted)));
+  endtask
+
+  task automatic judge(input int slot, input logic [95:0] seen);
+    int stream;
+    int word;
+    stream = check_stream[slot];
+    word = check_word[slot];
+    if (reset_settling(cycle)) begin
+      return;
+    end
+    if (reset_holds(cycle)) begin
+      if (seen !== 96'd0) begin
+        mismatch(slot, seen, 96'd0);
+      end
+      return;
+    end
+    if (stream != SILENT) begin
+      observed[word_base(stream) + word] = seen;
+    end
+    words_compared = words_compared + (check_class[slot] == NORMAL ? 1 : 0);
+    zero_words = zero_words + (check_class[slot] == ZERO ? 1 : 0);
+    free_words = free_words + (check_class[slot] == FREE ? 1 : 0);
+    case (check_class[slot])
+      NORMAL: begin
+        if (test_name == "swap") begin
+          swap_word(word, seen);
+        end else if (seen !== check_value[slot]) begin
+          mismatch(slot, seen, check_value[slot]);
+        end else begin
+          good_words[stream] = good_words[stream] + 1;
+          if (word < WORDS * (stream_frames(stream) - CLOSE_FRAMES)) begin
+            data_good_words = data_good_words + 1;
+          end
+        end
+      end
+      ZERO: begin
+        if (seen !== 96'd0) begin
+          mismatch(slot, seen, 96'd0);
+        end
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  always @(negedge clk) begin
+    logic [95:0] seen;
+    int slot;
+    seen = {smp_x0, smp_x1, smp_y0, smp_y1};
+    slot = cycle % 32;
+    if (checking) begin
+      if (check_valid[slot]) begin
+        check_valid[slot] = 1'b0;
+        judge(slot, seen);
+      end else if (seen !== shown && !reset_settling(cycle)) begin
+        fail($sformatf("smp_* changed from %s to %s with no take %0d edges before", word_text(shown), word_text(seen), TAKE_LATENCY));
+      end
+      if (reset_holds(cycle) && seen !== 96'd0) begin
+        fail($sformatf("smp_* = %s while rst_n is applied", word_text(seen)));
+      end
+    end
+    shown = seen;
+  end
+
+  // SWAP TRACKING
+  int  swap_request = 2000000000;            // core edge of the swap request's first byte
+  int  swap_response = 2000000000;           // core edge of its response's first byte
+  bit  frame_old [0:1];
+  bit  frame_new [0:1];
+  bit  head_old [0:1][0:7];
+  bit  head_new [0:1][0:7];
+  bit  head_mixed [0:1][0:7];
+  bit  on_new [0:1];
+  int  switches [0:1];
+  int  switch_block [0:1];
+
+  initial begin
+    for (int pol = 0; pol < 2; pol++) begin
+      frame_old[pol] = 1'b1;
+      frame_new[pol] = 1'b1;
+      on_new[pol] = 1'b0;
+      switches[pol] = 0;
+      switch_block[pol] = -1;
+    end
+  end
+
+  function automatic logic [47:0] pol_part(input logic [95:0] value, input int pol);
+    return pol == 0 ? value[95:48] : value[47:0];
+  endfunction
+
+  task automatic swap_word(input int word, input logic [95:0] seen);
+    int offset;
+    int block;
+    bit new_table;
+    bit fits;
+    offset = word % WORDS;
+    block = word / WORDS;
+    for (int pol = 0; pol < 2; pol++) begin
+      if (offset < 8) begin
+        head_old[pol][offset] = pol_part(seen, pol) === pol_part(expected[word], pol);
+        head_new[pol][offset] = pol_part(seen, pol) === pol_part(expected_new[word], pol);
+        head_mixed[pol][offset] = pol_part(seen, pol) === pol_part(expected_mixed[word], pol);
+      end else begin
+        frame_old[pol] = frame_old[pol] && pol_part(seen, pol) === pol_part(expected[word], pol);
+        frame_new[pol] = frame_new[pol] && pol_part(seen, pol) === pol_part(expected_new[word], pol);
+      end
+      if (offset == WORDS - 1) begin
+        if (!frame_old[pol] && !frame_new[pol]) begin
+          fail($sformatf("swap: block %0d of %s matches neither table in words 8 to 55", block, pol == 0 ? "X" : "Y"));
+        end
+        new_table = on_new[pol] || !frame_old[pol];
+        if (on_new[pol] && !frame_new[pol]) begin
+          fail($sformatf("swap: block %0d of %s went back to the old table", block, pol == 0 ? "X" : "Y"));
+        end
+        if (new_table && at(WRITE_DONE + FRAME * block) < swap_request) begin
+          fail($sformatf("swap: block %0d of %s, complete before the swap was sent, uses the new table", block, pol == 0 ? "X" : "Y"));
+        end
+        if (!new_table && at(FIRST_DRAW + FRAME * block) > swap_response) begin
+          fail($sformatf("swap: block %0d of %s, started after the swap was answered, uses the old table", block, pol == 0 ? "X" : "Y"));
+        end
+        fits = 1'b1;
+        for (int head = 0; head < 8; head++) begin
+          if (!new_table) begin
+            fits = fits && head_old[pol][head];
+          end else if (on_new[pol] || block == 0) begin
+            fits = fits && head_new[pol][head];
+          end else begin
+            fits = fits && head_mixed[pol][head];
+          end
+        end
+        if (!fits) begin
+          fail($sformatf("swap: words 0 to 7 of block %0d of %s do not match its table and the tail of block %0d",
+                         block, pol == 0 ? "X" : "Y", block - 1));
+        end
+        if (new_table && !on_new[pol]) begin
+          switches[pol] = switches[pol] + 1;
+          switch_block[pol] = block;
+        end
+        on_new[pol] = new_table;
+        frame_old[pol] = 1'b1;
+        frame_new[pol] = 1'b1;
+      end
+    end
+    good_words[0] = good_words[0] + 1;
+  endtask
+
+  // RING MONITOR
+  logic [63:0] rx_frame [0:1023];
+  int  rx_length [0:1023];
+  int  rx_first [0:1023];                    // ring edge that launched byte 0
+  int  rx_core [0:1023];                     // core edge count when byte 0 was seen
+  int  rx_count = 0;                         // frames seen and ended
+  int  rx_claimed = 0;                       // frames that a check has taken
+  bit  rx_open = 1'b0;
+  bit  ring_watch = 1'b0;
+  int  ring_reset_edges = 0;
+
+  always @(posedge ring_clk) begin
+    ring_reset_edges <= ring_rst_n ? 0 : ring_reset_edges + 1;
+  end
+
+  always @(negedge ring_clk) begin
+    int index;
+    index = rx_count % 1024;
+    if (ring_watch && ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1) begin
+      fail("ring_out_valid is unknown");
+    end
+    if (ring_watch && ring_reset_edges >= 2 && ring_out_valid !== 1'b0) begin
+      fail("ring_out_valid is high while ring_rst_n is applied");
+    end
+    if (ring_watch && ring_out_valid === 1'b1) begin
+      if (!rx_open) begin
+        rx_open = 1'b1;
+        rx_frame[index] = 64'd0;
+        rx_length[index] = 0;
+        rx_first[index] = ring_cycle;
+        rx_core[index] = cycle;
+      end
+      rx_frame[index][63 - 8 * rx_length[index] -: 8] = ring_out_data;
+      rx_length[index] = rx_length[index] + 1;
+      if (rx_length[index] == 8) begin
+        rx_open = 1'b0;
+        rx_count = rx_count + 1;
+      end
+    end else if (rx_open) begin
+      rx_open = 1'b0;
+      rx_count = rx_count + 1;
+    end
+  end
+
+  // RING DRIVER
+  int tx_first = 0;                          // ring edge that samples byte 0
+  int tx_core = 0;                           // core edge count when byte 0 was driven
+  int ring_free = 0;                         // earliest ring edge for the next first byte
+
+  task automatic ring_drive(input logic [63:0] frame, input int length, input bit held);
+    @(negedge ring_clk);
+    while (ring_cycle + 1 < ring_free) begin
+      @(negedge ring_clk);
+    end
+    for (int index = 0; index < length; index++) begin
+      if (index > 0) begin
+        @(negedge ring_clk);
+      end
+      if (index == 0) begin
+        tx_first = ring_cycle + 1;
+        tx_core = cycle;
+      end
+      ring_in_valid = 1'b1;
+      ring_in_data = frame[63 - 8 * index -: 8];
+    end
+    if (!held) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'h00;
+    end
+  endtask
+
+  function automatic logic [63:0] request(input logic [7:0] hop, input logic [1:0] op, input logic [15:0] address,
+                                          input logic [31:0] data);
+    return {hop, 6'b000000, op, address, data};
+  endfunction
+
+  task automatic wait_frame(input int index, input int limit);
+    while (rx_count <= index && ring_cycle <= limit) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  // One process serves every request and judges its response, so that this code is built once.
+  localparam int JOB_PLAIN = 0;
+  localparam int JOB_EXPECT = 1;
+  localparam int JOB_STATUS = 2;
+  localparam int JOB_CLEAR = 3;
+
+  int          call_kind;
+  logic [1:0]  call_op;
+  logic [15:0] call_address;
+  logic [31:0] call_data;
+  bit          call_failing;
+  bit          call_swap;
+  logic [31:0] call_expect;
+  bit          call_either;                  // either outcome of the error bit is right
+  string       call_what;
+  logic [31:0] call_result;
+  bit          call_answered;
+  int          call_request_core;
+  int          call_response_core;
+  int          calls_made = 0;
+  int          calls_done = 0;
+
+  task automatic ring_job(input int kind, input logic [1:0] op, input logic [15:0] address, input logic [31:0] data,
+                          input bit failing, input bit swap, input string what);
+    call_kind = kind;
+    call_op = op;
+    call_address = address;
+    call_data = data;
+    call_failing = failing;
+    call_swap = swap;
+    call_what = what;
+    call_either = 1'b0;
+    calls_made = calls_made + 1;
+    wait (calls_done == calls_made);
+  endtask
+
+  task automatic serve_request();
+    int index;
+    int last;
+    int finish;
+    logic [63:0] response;
+    string what;
+    what = $sformatf("ring %s of %04x", call_op == OP_WRITE ? "write" : (call_op == OP_READ ? "read" : $sformatf("op %0d", call_op)),
+                     call_address);
+    index = rx_claimed;
+    ring_drive(request(8'h00, call_op, call_address, call_data), 8, 1'b0);
+    call_request_core = tx_core;
+    last = tx_first + 7;
+    wait_frame(index, last + RESPONSE_LIMIT + 8);
+    call_answered = rx_count > index;
+    if (!call_answered) begin
+      fail({what, ": no response within ", $sformatf("%0d", RESPONSE_LIMIT), " ring cycles"});
+      call_result = 32'hxxxxxxxx;
+      call_response_core = cycle;
+      ring_free = ring_cycle + 2;
+      return;
+    end
+    rx_claimed = index + 1;
+    response = rx_frame[index % 1024];
+    call_response_core = rx_core[index % 1024];
+    call_result = response[31:0];
+    finish = rx_first[index % 1024] + rx_length[index % 1024] - 1;
+    if (rx_first[index % 1024] > last + RESPONSE_LIMIT) begin
+      fail($sformatf("%s: response starts %0d ring cycles after the last byte", what, rx_first[index % 1024] - last));
+    end
+    if (rx_length[index % 1024] != 8) begin
+      fail($sformatf("%s: response of %0d bytes", what, rx_length[index % 1024]));
+    end
+    if (response[63:56] !== 8'h00 || response[55] !== 1'b1 || (response[54] !== call_failing && !call_either)
+        || response[53:50] !== 4'd0 || response[49:48] !== call_op || response[47:32] !== call_address) begin
+      fail($sformatf("%s: response %016x, expected hop 0, response bit, error bit %0d, op %0d and the address",
+                     what, response, call_failing, call_op));
+    end
+    if (response[54] === 1'b1 && response[31:0] !== 32'd0) begin
+      fail($sformatf("%s: refused, but the response carries %08x, not 0", what, response[31:0]));
+    end
+    if (response[54] === 1'b0 && call_op == OP_WRITE && response[31:0] !== call_data) begin
+      fail($sformatf("%s: response carries %08x, not the written %08x", what, response[31:0], call_data));
+    end
+    if (!call_swap && finish > tx_first + FRAME_SPACING - 1) begin
+      fail($sformatf("%s: response still on ring_out %0d ring cycles after the first byte", what, finish - tx_first));
+    end
+    ring_free = tx_first + FRAME_SPACING;
+    if (finish + 1 > ring_free) begin
+      ring_free = finish + 1;
+    end
+  endtask
+
+  int status_reads = 0;
+  int status_bits_judged = 0;
+
+  task automatic judge_status();
+    logic [31:0] value;
+    int verdict;
+    value = call_result;
+    status_reads = status_reads + 1;
+    for (int flag = 0; flag < FLAGS; flag++) begin
+      verdict = flag_expectation(flag, call_request_core, call_response_core);
+      status_bits_judged = status_bits_judged + (verdict >= 0 ? 1 : 0);
+      if (verdict >= 0 && value[flag] !== verdict[0]) begin
+        fail($sformatf("%s: STATUS = %08x, bit %0d should be %0d", call_what, value, flag, verdict));
+      end
+    end
+    verdict = open_expectation(call_request_core, call_response_core);
+    status_bits_judged = status_bits_judged + (verdict >= 0 ? 1 : 0);
+    if (verdict >= 0 && value[STREAM_OPEN] !== verdict[0]) begin
+      fail($sformatf("%s: STATUS = %08x, stream_open should be %0d", call_what, value, verdict));
+    end
+    if (value[31:9] !== 23'd0 || value[7:6] !== 2'd0) begin
+      fail($sformatf("%s: STATUS = %08x has bits beyond the map", call_what, value));
+    end
+  endtask
+
+  initial begin
+    forever begin
+      wait (calls_made > calls_done);
+      serve_request();
+      case (call_answered ? call_kind : JOB_PLAIN)
+        JOB_EXPECT: begin
+          if (call_result !== call_expect) begin
+            fail($sformatf("%s: register %04x reads %08x, expected %08x", call_what, call_address, call_result, call_expect));
+          end
+        end
+        JOB_STATUS: begin
+          judge_status();
+        end
+        JOB_CLEAR: begin
+          for (int flag = 0; flag < FLAGS; flag++) begin
+            if (call_data[flag]) begin
+              note_clear(flag, call_request_core, call_response_core);
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
+      calls_done = calls_done + 1;
+    end
+  end
+
+  task automatic swap_across_reset();
+    call_kind = JOB_PLAIN;
+    call_op = OP_WRITE;
+    call_address = REG_TABLE;
+    call_data = 32'd1;
+    call_failing = 1'b0;
+    call_swap = 1'b1;
+    call_what = "";
+    call_either = 1'b1;
+    calls_made = calls_made + 1;
+    wait (calls_done == calls_made);
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    ring_job(JOB_PLAIN, OP_WRITE, address, data, 1'b0, 1'b0, "");
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] value, input string what);
+    call_expect = value;
+    ring_job(JOB_EXPECT, OP_READ, address, 32'd0, 1'b0, 1'b0, what);
+  endtask
+
+  task automatic reg_refused(input logic [1:0] op, input logic [15:0] address, input logic [31:0] data);
+    ring_job(JOB_PLAIN, op, address, data, 1'b1, 1'b0, "");
+  endtask
+
+  task automatic swap_tables(input logic [31:0] value);
+    ring_job(JOB_PLAIN, OP_WRITE, REG_TABLE, value, 1'b0, 1'b1, "");
+    swap_request = call_request_core;
+    swap_response = call_response_core;
+  endtask
+
+  task automatic load_table(input bit second);
+    for (int bin = 0; bin < 128; bin++) begin
+      reg_write(REG_COEF_XY + 16'(bin), second ? table_b[bin] : table_a[bin]);
+    end
+  endtask
+
+  task automatic status_expect(input string where);
+    ring_job(JOB_STATUS, OP_READ, REG_STATUS, 32'd0, 1'b0, 1'b0, where);
+  endtask
+
+  task automatic status_clear(input logic [31:0] mask);
+    ring_job(JOB_CLEAR, OP_WRITE, REG_STATUS, mask, 1'b0, 1'b0, "");
+  endtask
+
+  // TRACE
+  bit tracing = 1'b0;
+
+  always @(posedge clk) begin
+    if (tracing) begin
+      $display("TRACE %0d %b%b %b %03x %03x %b%b %06x %06x %06x %06x %b %02x %b %02x %b%b %05x %05x", cycle, rst_n, ring_rst_n,
+               sym_valid, sym_x, sym_y, take, slip, smp_x0, smp_x1, smp_y0, smp_y1, ring_in_valid, ring_in_data,
+               ring_out_valid, ring_out_data, scan_en, test_mode, scan_in, scan_out);
+    end
+  end
+
+  // COMMON STEPS
+  task automatic power_on();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (24) @(negedge clk);
+    @(negedge ring_clk);
+    #(1.7);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    note_event(CORE_RESET, cycle);
+    repeat (4) @(negedge clk);
+    if ({smp_x0, smp_x1, smp_y0, smp_y1} !== 96'd0) begin
+      fail("smp_* are not zero after reset");
+    end
+    checking = 1'b1;
+    ring_watch = 1'b1;
+    repeat (2) @(negedge ring_clk);
+  endtask
+
+  task automatic check_reset_values();
+    reg_expect(REG_ID, DESIGN_ID, "ID");
+    status_expect("STATUS after reset");
+    status_clear(32'h3F);
+    status_expect("STATUS cleared");
+    reg_expect(REG_TABLE, 32'd0, "TABLE after reset");
+    reg_expect(REG_GAIN_X, UNITY_GAIN, "GAIN_X after reset");
+    reg_expect(REG_GAIN_Y, UNITY_GAIN, "GAIN_Y after reset");
+    reg_expect(REG_RING_STATUS, 32'd0, "RING_STATUS after reset");
+  endtask
+
+  task automatic prepare_tables(input bit both);
+    load_table(1'b0);
+    reg_expect(REG_COEF_X, table_a[0], "COEF_X bin 0 after the load");
+    reg_expect(REG_COEF_Y + 16'd127, table_a[127], "COEF_Y bin 127 after the load");
+    swap_tables(32'd1);
+    reg_expect(REG_TABLE, 32'd1, "TABLE after the first swap");
+    if (both) begin
+      load_table(1'b1);
+      reg_expect(REG_COEF_XY + 16'd5, table_b[5], "COEF_XY bin 5 after the second load");
+    end
+    if (plan[PLAN_GAIN_X] != UNITY_GAIN) begin
+      reg_write(REG_GAIN_X, plan[PLAN_GAIN_X]);
+      reg_expect(REG_GAIN_X, plan[PLAN_GAIN_X], "GAIN_X");
+    end
+    if (plan[PLAN_GAIN_Y] != UNITY_GAIN) begin
+      reg_write(REG_GAIN_Y, plan[PLAN_GAIN_Y]);
+      reg_expect(REG_GAIN_Y, plan[PLAN_GAIN_Y], "GAIN_Y");
+    end
+  endtask
+
+  task automatic start_traffic();
+    int tick;
+    @(negedge clk);
+    origin = cycle + 2;
+    traffic_on = 1'b1;
+    for (int stream = 0; stream < streams; stream++) begin
+      for (int flag = 0; flag < 3; flag++) begin
+        for (int side = 0; side < 2; side++) begin
+          tick = stream_field(stream, 4 + 2 * flag + side);
+          if (tick != NONE) begin
+            note_event(flag, at(tick));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic finish_traffic();
+    while (next_take < takes || next_arrival < arrivals) begin
+      @(negedge clk);
+    end
+    wait_cycles(TAKE_LATENCY + 4);
+    for (int stream = 0; stream < streams; stream++) begin
+      if (stream_close(stream) != NONE) begin
+        wait_edge(stream_close(stream) + 1);
+      end
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int data_words;
+    int span;
+    real busy_from;
+    prepare_tables(1'b0);
+    start_traffic();
+    busy_from = $realtime;
+    wait_edge(1000);
+    status_expect("STATUS in the stream");
+    data_words = WORDS * (stream_frames(0) - CLOSE_FRAMES);
+    wait_edge(take_edge(data_words - 1) + TAKE_LATENCY + 1);
+    $display("FIGURE busy_from_ns %0.1f", busy_from);
+    $display("FIGURE busy_to_ns %0.1f", $realtime);
+    span = take_edge(data_words) - take_edge(0);
+    finish_traffic();
+    status_expect("STATUS after the stream");
+    $display("workload: %0d symbols sent, %0d of %0d data words good over %0d cycles", next_arrival, data_good_words, data_words, span);
+    $display("FIGURE symbols_per_kcycle %0.1f", 1000.0 * data_good_words / span);
+  endtask
+
+  task automatic test_restart();
+    prepare_tables(1'b0);
+    start_traffic();
+    wait_edge(600);
+    status_expect("STATUS in the first stream");
+    wait_edge(stream_close(0) + 40);
+    status_expect("STATUS after the first stream");
+    status_clear(32'h3F);
+    status_expect("STATUS cleared between the streams");
+    finish_traffic();
+    status_expect("STATUS after the second stream");
+    if (good_words[0] == 0 || good_words[1] == 0) begin
+      fail("restart: a stream delivered no checked word");
+    end
+  endtask
+
+  task automatic test_stall();
+    prepare_tables(1'b0);
+    start_traffic();
+    wait_edge(700);
+    status_expect("STATUS after the stall");
+    wait_edge(stream_close(0) - 400);
+    status_expect("STATUS before the close");
+    wait_edge(stream_close(0) + 20);
+    status_expect("STATUS after the close");
+    finish_traffic();
+    status_expect("STATUS at the end");
+  endtask
+
+  task automatic core_reset_pulse();
+    wait_edge(plan[PLAN_RESET_ASSERT] - 1);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+
+    // Nothing but the reset itself and the first-cycle accesses may set a flag from here on.
+    for (int flag = 0; flag < FLAGS; flag++) begin
+      note_clear(flag, reset_from, reset_to - 1);
+    end
+
+    // The synchronizer releases the domain at the second edge, so the ports first sample at the third.
+    wait_edge(plan[PLAN_RESET_RELEASE] - 3);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    note_event(CORE_RESET, reset_to);
+    note_event(RATE_BREACH, reset_to);
+  endtask
+
+  task automatic test_core_reset();
+    prepare_tables(1'b1);
+    start_traffic();
+    reset_from = at(plan[PLAN_RESET_ASSERT]);
+    reset_to = at(plan[PLAN_RESET_RELEASE]);
+    fork
+      core_reset_pulse();
+    join_none
+
+    // A swap waits for the engines' weighting boundaries, so rst_n is meant to find it in flight.
+    wait_edge(plan[PLAN_RESET_ASSERT] - 80);
+    swap_across_reset();
+    wait_edge(plan[PLAN_RESET_ASSERT] + 80);
+    reg_refused(OP_READ, REG_GAIN_X, 32'd0);
+    reg_expect(REG_RING_STATUS, 32'd0, "RING_STATUS in core reset");
+    if (cycle >= reset_to) begin
+      fail("bench: the ring checks in core reset ran past its end");
+    end
+    wait_edge(plan[PLAN_RESET_RELEASE] + 60);
+    reg_expect(REG_GAIN_X, UNITY_GAIN, "GAIN_X after core reset");
+    reg_expect(REG_GAIN_Y, UNITY_GAIN, "GAIN_Y after core reset");
+    reg_expect(REG_TABLE, 32'd0, "TABLE after core reset");
+    status_expect("STATUS after core reset");
+    status_clear(32'h3F);
+    status_expect("STATUS cleared after core reset");
+    finish_traffic();
+    status_expect("STATUS at the end");
+    if (good_words[1] != normal_takes[1] || normal_takes[1] < WORDS * (stream_frames(1) - 1)) begin
+      fail($sformatf("core_reset: %0d good words of %0d after the reset", good_words[1], normal_takes[1]));
+    end
+  endtask
+
+  task automatic test_ring_reset();
+    logic [31:0] gain_x;
+    int index;
+    gain_x = plan[PLAN_GAIN_X];
+    prepare_tables(1'b0);
+    start_traffic();
+    wait_edge(100);
+
+    // truncated frame for this tile
+    ring_drive(request(8'h00, OP_WRITE, REG_GAIN_X, 32'h12345678), 5, 1'b0);
+    ring_free = tx_first + FRAME_SPACING;
+    reg_expect(REG_RING_STATUS, 32'd1, "RING_STATUS after a truncated frame");
+    reg_write(REG_COEF_X + 16'd10, 32'h0bad0010);
+
+    // ring reset while a response leaves
+    index = rx_claimed;
+    ring_drive(request(8'h00, OP_WRITE, REG_COEF_X + 16'd9, 32'h0bad0009), 8, 1'b0);
+    while (!rx_open && rx_count <= index && ring_cycle < tx_first + 7 + RESPONSE_LIMIT) begin
+      @(negedge ring_clk);
+    end
+    if (!rx_open) begin
+      fail("ring_reset: the response to the write of COEF_X bin 9 did not start");
+    end
+    #(1.3);
+    ring_rst_n = 1'b0;
+    wait_frame(index, ring_cycle + 10);
+    rx_claimed = rx_count;
+    ring_free = 0;
+    ring_drive(request(8'h00, OP_WRITE, REG_COEF_X + 16'd10, 32'h0bad1110), 8, 1'b0);
+    repeat (4) @(negedge ring_clk);
+    if (rx_count != rx_claimed) begin
+      fail("ring_reset: ring_out carried a frame during ring reset");
+    end
+
+    // frame in the first ring cycle after the reset, the third ring edge after ring_rst_n rises
+    @(negedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_free = 0;
+    status_expect("STATUS in the first frame after ring reset");
+
+    reg_expect(REG_COEF_X + 16'd9, 32'h0bad0009, "COEF_X bin 9, written as ring reset came");
+    reg_expect(REG_COEF_X + 16'd10, 32'h0bad0010, "COEF_X bin 10, written during ring reset");
+    reg_expect(REG_RING_STATUS, 32'd0, "RING_STATUS after ring reset");
+    reg_expect(REG_GAIN_X, gain_x, "GAIN_X after ring reset");
+    reg_expect(REG_TABLE, 32'd1, "TABLE after ring reset");
+    status_expect("STATUS after ring reset");
+    finish_traffic();
+    status_expect("STATUS at the end");
+  endtask
+
+  task automatic test_swap();
+    prepare_tables(1'b1);
+    swap_request = 2000000000;
+    swap_response = 2000000000;
+    start_traffic();
+    wait_edge(plan[PLAN_SWAP]);
+    swap_tables(32'd1);
+    for (int bin = 0; bin < 4; bin++) begin
+      reg_write(REG_COEF_XY + 16'(bin), 32'h7e5a0000 + 32'(bin));
+    end
+    reg_expect(REG_TABLE, 32'd0, "TABLE after the swap in traffic");
+    reg_expect(REG_COEF_X, 32'h7e5a0000, "COEF_X bin 0 after the swap");
+    reg_expect(REG_COEF_Y + 16'd1, 32'h7e5a0001, "COEF_Y bin 1 after the swap");
+    finish_traffic();
+    for (int pol = 0; pol < 2; pol++) begin
+      if (switches[pol] != 1) begin
+        fail($sformatf("swap: %s switched tables %0d times", pol == 0 ? "X" : "Y", switches[pol]));
+      end else if (switch_block[pol] >= stream_frames(0) - CLOSE_FRAMES) begin
+        fail($sformatf("swap: %s switched only in the closing frames", pol == 0 ? "X" : "Y"));
+      end
+    end
+    $display("swap: X switched at block %0d, Y at block %0d", switch_block[0], switch_block[1]);
+    status_expect("STATUS at the end");
+  endtask
+
+  task automatic test_takes();
+    prepare_tables(1'b0);
+    slip_wiggle = 1'b1;
+    start_traffic();
+    wait_edge(20);
+    status_expect("STATUS after the takes at edges 0 and 1");
+    wait_edge(590);
+    status_expect("STATUS after the early takes");
+    wait_edge(760);
+    status_expect("STATUS after the take next to the overrun limit");
+    finish_traffic();
+    if (early_takes == 0 || late_takes == 0) begin
+      fail($sformatf("bench: the schedule made %0d early and %0d late takes", early_takes, late_takes));
+    end
+    status_expect("STATUS after the late takes");
+    status_clear(32'h08);
+    status_expect("STATUS after clearing out_underrun");
+    status_clear(32'h00);
+    status_expect("STATUS after writing zero");
+    status_clear(32'h10);
+    status_expect("STATUS after clearing out_overrun");
+    status_clear(32'h01);
+    status_expect("STATUS after clearing a clear bit");
+  endtask
+
+  task automatic forward_expect(input logic [63:0] frame, input int length, input logic [63:0] leaving, input string what);
+    int index;
+    index = rx_claimed;
+    ring_drive(frame, length, 1'b0);
+    wait_frame(index, tx_first + length + 8);
+    if (rx_count <= index) begin
+      fail({what, ": nothing left on ring_out"});
+      return;
+    end
+    rx_claimed = index + 1;
+    if (rx_first[index % 1024] != tx_first + 3) begin
+      fail($sformatf("%s: byte 0 sampled at ring edge %0d left at edge %0d", what, tx_first, rx_first[index % 1024]));
+    end
+    if (rx_length[index % 1024] != length) begin
+      fail($sformatf("%s: %0d bytes left for %0d sent", what, rx_length[index % 1024], length));
+    end
+    if ((rx_frame[index % 1024] >> (64 - 8 * length)) !== (leaving >> (64 - 8 * length))) begin
+      fail($sformatf("%s: %016x left, expected %016x", what, rx_frame[index % 1024], leaving));
+    end
+    repeat (RESPONSE_LIMIT) @(negedge ring_clk);
+    if (rx_count != rx_claimed) begin
+      fail({what, ": the tile answered a frame that was not its own"});
+      rx_claimed = rx_count;
+    end
+    ring_free = tx_first + FRAME_SPACING;
+  endtask
+
+  task automatic test_ring();
+    int index;
+
+    // refused requests
+    reg_refused(OP_WRITE, REG_ID, 32'hffffffff);
+    reg_expect(REG_ID, DESIGN_ID, "ID after a write");
+    reg_refused(2'd2, REG_STATUS, 32'h00000000);
+    reg_refused(2'd3, REG_GAIN_X, 32'h11112222);
+    reg_refused(OP_READ, 16'h0003, 32'd0);
+    reg_refused(OP_READ, 16'h0012, 32'd0);
+    reg_refused(OP_READ, 16'h0180, 32'd0);
+    reg_refused(OP_READ, 16'h0400, 32'd0);
+    reg_refused(OP_READ, 16'h7fff, 32'd0);
+    reg_refused(OP_READ, 16'h8001, 32'd0);
+    reg_refused(OP_WRITE, 16'h0012, 32'h5a5a5a5a);
+    reg_expect(REG_GAIN_X, UNITY_GAIN, "GAIN_X after refused requests");
+
+    // ignored control bits
+    index = rx_claimed;
+    ring_drive({8'h00, 8'h3d, REG_ID, 32'd0}, 8, 1'b0);
+    wait_frame(index, tx_first + 7 + RESPONSE_LIMIT);
+    if (rx_count <= index || rx_frame[index % 1024] !== {8'h00, 8'hbd, REG_ID, DESIGN_ID}) begin
+      fail($sformatf("ring: a read with byte 1 bits 5 to 2 set was answered with %016x", rx_frame[index % 1024]));
+    end
+    rx_claimed = rx_count;
+    ring_free = tx_first + FRAME_SPACING;
+
+    // configuration
+    reg_write(REG_GAIN_X, 32'h3a001234);
+    reg_write(REG_GAIN_Y, 32'hc0004000);
+    reg_expect(REG_GAIN_X, 32'h3a001234, "GAIN_X");
+    reg_expect(REG_GAIN_Y, 32'hc0004000, "GAIN_Y");
+    reg_write(REG_COEF_X + 16'd5, 32'h11110005);
+    reg_write(REG_COEF_Y + 16'd5, 32'h22220005);
+    reg_expect(REG_COEF_X + 16'd5, 32'h11110005, "COEF_X bin 5");
+    reg_expect(REG_COEF_Y + 16'd5, 32'h22220005, "COEF_Y bin 5");
+    reg_expect(REG_COEF_XY + 16'd5, 32'h11110005, "COEF_XY bin 5 reads as COEF_X");
+    reg_write(REG_COEF_XY + 16'd127, 32'h3333007f);
+    reg_expect(REG_COEF_X + 16'd127, 32'h3333007f, "COEF_X bin 127 after COEF_XY");
+    reg_expect(REG_COEF_Y + 16'd127, 32'h3333007f, "COEF_Y bin 127 after COEF_XY");
+    reg_write(REG_TABLE, 32'd0);
+    reg_expect(REG_TABLE, 32'd0, "TABLE after writing 0");
+    swap_tables(32'd1);
+    reg_expect(REG_TABLE, 32'd1, "TABLE after a swap");
+    swap_tables(32'd1);
+    reg_expect(REG_TABLE, 32'd0, "TABLE after a second swap");
+    reg_expect(REG_COEF_X + 16'd5, 32'h11110005, "COEF_X bin 5 after two swaps");
+
+    // forwarding
+    forward_expect(request(8'h03, OP_READ, REG_ID, 32'hdeadbeef), 8, request(8'h02, OP_READ, REG_ID, 32'hdeadbeef),
+                   "request passing through");
+    forward_expect({8'h00, 8'h80, REG_GAIN_X, 32'h01020304}, 8, {8'h00, 8'h80, REG_GAIN_X, 32'h01020304},
+                   "response with hop 0");
+    forward_expect({8'h05, 8'hc1, REG_STATUS, 32'ha5a5a5a5}, 8, {8'h05, 8'hc1, REG_STATUS, 32'ha5a5a5a5},
+                   "response with hop 5");
+    reg_expect(REG_GAIN_X, 32'h3a001234, "GAIN_X after a passing response");
+
+    // truncated frames
+    index = rx_claimed;
+    ring_drive(request(8'h00, OP_WRITE, REG_GAIN_X, 32'h0badcafe), 5, 1'b0);
+    repeat (RESPONSE_LIMIT) @(negedge ring_clk);
+    if (rx_count != index) begin
+      fail("ring: a truncated frame for this tile was answered");
+      rx_claimed = rx_count;
+    end
+    ring_free = tx_first + FRAME_SPACING;
+    reg_expect(REG_GAIN_X, 32'h3a001234, "GAIN_X after a truncated write");
+    reg_expect(REG_RING_STATUS, 32'h1, "RING_STATUS after a truncated frame");
+    reg_write(REG_RING_STATUS, 32'h1);
+    reg_expect(REG_RING_STATUS, 32'h0, "RING_STATUS cleared");
+    forward_expect(request(8'h02, OP_WRITE, REG_GAIN_Y, 32'h0badcafe), 4, request(8'h01, OP_WRITE, REG_GAIN_Y, 32'h0badcafe),
+                   "truncated frame passing through");
+    reg_expect(REG_RING_STATUS, 32'h1, "RING_STATUS after a truncated frame passing through");
+    reg_write(REG_RING_STATUS, 32'h1);
+    forward_expect(request(8'h02, OP_READ, REG_ID, 32'd0), 1, request(8'h02, OP_READ, REG_ID, 32'd0),
+                   "frame cut after byte 0 passing through");
+    reg_expect(REG_RING_STATUS, 32'h1, "RING_STATUS after a frame of one byte");
+    reg_write(REG_RING_STATUS, 32'h1);
+
+    // busy drops
+    index = rx_claimed;
+    ring_drive(request(8'h00, OP_WRITE, REG_GAIN_Y, 32'h1111aaaa), 8, 1'b1);
+    ring_free = 0;
+    ring_drive(request(8'h00, OP_WRITE, REG_GAIN_Y, 32'h2222bbbb), 8, 1'b0);
+    wait_frame(index, tx_first + 7 + RESPONSE_LIMIT);
+    if (rx_count <= index || rx_frame[index % 1024] !== {8'h00, 8'h80, REG_GAIN_Y, 32'h1111aaaa}) begin
+      fail("ring: the first of two frames back to back was not answered as sent");
+    end
+    repeat (RESPONSE_LIMIT) @(negedge ring_clk);
+    if (rx_count != index + 1) begin
+      fail("ring: a frame that came while the node was busy was not dropped");
+    end
+    rx_claimed = rx_count;
+    ring_free = ring_cycle + 2;
+    reg_expect(REG_GAIN_Y, 32'h1111aaaa, "GAIN_Y after a busy drop");
+    reg_expect(REG_RING_STATUS, 32'h2, "RING_STATUS after a busy drop");
+    reg_write(REG_RING_STATUS, 32'h2);
+    reg_expect(REG_RING_STATUS, 32'h0, "RING_STATUS cleared again");
+
+    index = rx_claimed;
+    ring_drive(request(8'h00, OP_READ, REG_GAIN_X, 32'd0), 8, 1'b0);
+    while (!rx_open && rx_count <= index && ring_cycle < tx_first + 7 + RESPONSE_LIMIT) begin
+      @(negedge ring_clk);
+    end
+    ring_free = 0;
+    ring_drive(request(8'h01, OP_READ, REG_ID, 32'd0), 8, 1'b0);
+    repeat (RESPONSE_LIMIT) @(negedge ring_clk);
+    if (rx_count != index + 1 || rx_frame[index % 1024][31:0] !== 32'h3a001234) begin
+      fail("ring: a frame passing through while the node sent its response was not dropped");
+    end
+    rx_claimed = rx_count;
+    ring_free = ring_cycle + 2;
+    reg_expect(REG_RING_STATUS, 32'h2, "RING_STATUS after a busy drop of a passing frame");
+    reg_write(REG_RING_STATUS, 32'h3);
+    reg_expect(REG_RING_STATUS, 32'h0, "RING_STATUS at the end");
+    status_expect("STATUS at the end");
+  endtask
+
+  task automatic test_isolated();
+    logic [23:0] sample;
+    int total;
+    int magnitude [0:1][0:1023];
+    int peak [0:1];
+    int centre [0:1];
+    int limit;
+    int word;
+    real i_part;
+    real q_part;
+    prepare_tables(1'b0);
+    start_traffic();
+    finish_traffic();
+    total = 2 * WORDS * stream_frames(0);
+    for (int pol = 0; pol < 2; pol++) begin
+      peak[pol] = 0;
+      centre[pol] = -1;
+      for (int n = 0; n < total; n++) begin
+        sample = observed[n / 2][95 - 48 * pol - 24 * (n % 2) -: 24];
+        i_part = $itor($signed(sample[23:12]));
+        q_part = $itor($signed(sample[11:0]));
+        magnitude[pol][n] = int'($sqrt(i_part * i_part + q_part * q_part));
+        if (magnitude[pol][n] > peak[pol]) begin
+          peak[pol] = magnitude[pol][n];
+          centre[pol] = n;
+        end
+      end
+      if (centre[pol] != PULSE_CENTRE) begin
+        fail($sformatf("isolated: the %s pulse peaks at sample %0d, not %0d", pol == 0 ? "X" : "Y", centre[pol], PULSE_CENTRE));
+      end
+      limit = peak[pol] / 32;
+      for (int n = PULSE_TAPS; n < total; n++) begin
+        if (magnitude[pol][n] > limit) begin
+          fail($sformatf("isolated: %s sample %0d (block %0d) has magnitude %0d outside the pulse", pol == 0 ? "X" : "Y", n,
+                         n / (2 * WORDS), magnitude[pol][n]));
+        end
+      end
+      limit = peak[pol] / 50 + 12;
+      for (int k = 1; k <= PULSE_CENTRE; k++) begin
+        if (magnitude[pol][PULSE_CENTRE + k] - magnitude[pol][PULSE_CENTRE - k] > limit
+            || magnitude[pol][PULSE_CENTRE - k] - magnitude[pol][PULSE_CENTRE + k] > limit) begin
+          fail($sformatf("isolated: the %s pulse is not centred on sample %0d (%0d against %0d at distance %0d)",
+                         pol == 0 ? "X" : "Y", PULSE_CENTRE, magnitude[pol][PULSE_CENTRE - k], magnitude[pol][PULSE_CENTRE + k], k));
+        end
+      end
+    end
+    word = -1;
+    for (int index = 0; index < takes; index++) begin
+      if (take_stream(index) == 0 && take_word(index) == PULSE_CENTRE / 2) begin
+        word = index;
+      end
+    end
+    if (word < 0 || take_edge(word) + TAKE_LATENCY != PULSE_LATENCY) begin
+      fail("isolated: the pulse centre is not presented at edge 482");
+    end else begin
+      $display("FIGURE symbol_to_sample_cycles %0d", take_edge(word) + TAKE_LATENCY);
+    end
+    status_expect("STATUS at the end");
+  endtask
+
+  task automatic test_rate();
+    prepare_tables(1'b0);
+    start_traffic();
+    wait_edge(400);
+    status_expect("STATUS after the overrun");
+    wait_edge(stream_field(0, 9) + 40);
+    status_expect("STATUS after the symbols inside the idle count");
+    status_clear(32'h3F);
+    status_expect("STATUS cleared");
+    finish_traffic();
+    status_expect("STATUS after the second stream");
+    if (good_words[1] != normal_takes[1] || normal_takes[1] < WORDS * (stream_frames(1) - 1)) begin
+      fail($sformatf("rate: %0d good words of %0d in the second stream", good_words[1], normal_takes[1]));
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    tracing = $test$plusargs("trace");
+    load_vectors();
+    power_on();
+    check_reset_values();
+    case (test_name)
+      "workload": test_workload();
+      "restart": test_restart();
+      "stall": test_stall();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "swap": test_swap();
+      "takes": test_takes();
+      "ring": test_ring();
+      "isolated": test_isolated();
+      "rate": test_rate();
+      default: fail({"unknown test ", test_name});
+    endcase
+    repeat (4) @(negedge ring_clk);
+    if (rx_count != rx_claimed || rx_open) begin
+      fail($sformatf("%0d frames left on ring_out that no request asked for", rx_count - rx_claimed + rx_open));
+    end
+    if (next_take != takes || next_arrival != arrivals) begin
+      fail("bench: traffic did not play to its end");
+    end
+    $display("%s: %0d words compared, %0d zero words, %0d not judged (overrun), %0d STATUS reads judging %0d bits, %0d ring frames",
+             test_name, words_compared, zero_words, free_words, status_reads, status_bits_judged, rx_claimed);
+    finish_run();
+  end
+
+endmodule

@@ -182,7 +182,7 @@ Each take advances the reader by one word, whether its data are good or not. The
    * - a take at edge t whose reads (at edge t + 2) meet the first three writes of that block
      - not flagged; the data are not specified
    * - a take sampled at edge 0 or 1 of a stream
-     - ignored; the reader starts at word 0 of block 0
+     - sets no flag and does not advance the reader, which starts at word 0 of block 0; ``smp_*`` show a zero word 8 cycles later
    * - no take
      - ``smp_*`` hold their value
 

@@ -48,7 +48,7 @@ The model takes these readings where the interface note leaves a choice:
 Arithmetic effects
 ------------------
 
-The halving in IFFT stages 1 to 3 rounds with (s + 1) >> 1, which adds 0.25 LSB per rail on average. The four unscaled stages after them collect that bias into a fixed pattern on the first and last samples of each block. At unit gain the output carries a mean offset of about +5.3 +5.4j LSB on sample 0 of every frame and 3 to 5 LSB on samples 1 to 3, 14 and 15. It is included in every figure below.
+The halving in IFFT stages 1 to 3 rounds half to even, (s >> 1) + (s[0] & s[1]), so it adds rounding noise but no offset. With random symbols at unit gain, the mean error of the output against the linear convolution is about +0.2 LSB per rail on every sample of the frame and at most 0.4 LSB on any one sample (408 frames). That small, flat offset comes from the output rounding, which rounds halves up, and it makes no spur. Halving with (s + 1) >> 1 instead would add 0.25 LSB per rail in each halving stage, and the four unscaled stages after them would collect it into about +5.5 +5.3j LSB on sample 0 of every frame and 1 to 5 LSB on samples 1 to 3, 14 and 15, a spur every 112 samples.
 
 The pulse centre of a symbol drawn at index i of frame f is output sample 2i + 8 of that block. For i up to 51 that is word i + 4 of the same frame, presented 482 cycles after the symbol on the planned take schedule in the burst pattern. For i from 52 to 55 it falls in the tail and appears in words 0 to 3 of the next frame, 490 cycles after the symbol.
 
@@ -69,19 +69,19 @@ The transform bounds are worst cases, summed stage by stage from half an LSB per
      - max error 4.83, SNR 62.9 dB
      - 15.67
    * - IFFT128 against numpy, 302 vectors
-     - max error 21.18, mean error power 12.6
+     - max error 9.17, mean error power 8.6
      - 88.95
    * - impulse stream, 13 blocks, 9 impulses
-     - SNR 41.5 dB, every pulse centre at its word
+     - SNR 43.3 dB, every pulse centre at its word
      - 31.5 dB
    * - random stream, 18 blocks
-     - SNR 52.0 dB, none clipped
+     - SNR 53.2 dB, none clipped
      - 44.0 dB
    * - the same streams, table without the delay
      - 16.1 dB and 20.5 dB, check fails as it must
      - 31.4 dB and 44.0 dB
    * - rail peaks, 64 blocks of random, constant and corner symbols, each under four tables
-     - FFT 14,336, weighting 20,273, IFFT 15,638, overlap-add 8,829
+     - FFT 14,336, weighting 20,273, IFFT 15,638, overlap-add 8,823
      - 32,768, 524,288, 524,288, 1,048,576
 
-The four tables in the bounds test are the default table, the table without the delay, a table without dispersion, and one with random phases at |C[m]| = 16383. The last sets the peaks of the weighting, IFFT and overlap-add rows, and its overlap-add peak of 8,829 would clip at unit gain.
+The four tables in the bounds test are the default table, the table without the delay, a table without dispersion, and one with random phases at |C[m]| = 16383. The last sets the peaks of the weighting, IFFT and overlap-add rows, and its overlap-add peak of 8,823 would clip at unit gain.

@@ -74,7 +74,7 @@ Complex values carry I and Q as two's-complement rails. Every product with a coe
      - round(X C / 2^14), |Y| <= 23,171
    * - IFFT stages 1 to 3
      - 20
-     - each output halved, round((a +- b) / 2)
+     - each output halved, rounded half to even
    * - IFFT stages 4 to 7
      - 20
      - no scaling, |y| <= 16 * 23,174 = 370,784 < 2^19
@@ -105,7 +105,7 @@ Both transforms are radix-2^2 decimation in frequency, computed in place and rea
        M = M / 4
    if M == 2: (x[o], x[o+1]) = (a+b, a-b) for every even o
 
-The FFT has pairs at M = 64, 16 and 4 and twiddles after the first two. The IFFT has pairs at M = 128, 32 and 8, twiddles after all three, and a last radix-2 stage. Its stages 1 to 3 are the two butterflies of the M = 128 pair and BF2I of the M = 32 pair. A twiddle product is (a wr - b wi + 2^13) >> 14 for I and (a wi + b wr + 2^13) >> 14 for Q, with wr = round(16384 cos(2 pi e / M)) and wi = -+round(16384 sin(2 pi e / M)), rounding halves away from zero. A product by W = 1 returns its input exactly.
+The FFT has pairs at M = 64, 16 and 4 and twiddles after the first two. The IFFT has pairs at M = 128, 32 and 8, twiddles after all three, and a last radix-2 stage. Its stages 1 to 3 are the two butterflies of the M = 128 pair and BF2I of the M = 32 pair. They halve every butterfly output per rail as (s >> 1) + (s[0] & s[1]), which rounds halves to even, so the halving adds no mean offset. A twiddle product is (a wr - b wi + 2^13) >> 14 for I and (a wi + b wr + 2^13) >> 14 for Q, with wr = round(16384 cos(2 pi e / M)) and wi = -+round(16384 sin(2 pi e / M)), rounding halves away from zero. A product by W = 1 returns its input exactly.
 
 Latency budget
 --------------

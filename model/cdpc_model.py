@@ -123,6 +123,11 @@ def cmul(a_re, a_im, w_re, w_im):
     return re, im
 
 
+def halve(value):
+    """value / 2 rounded half to even, (s >> 1) + (s[0] & s[1]), on ints or integer arrays."""
+    return (value >> 1) + (value & (value >> 1) & 1)
+
+
 # RADIX-2^2 DIF TRANSFORM
 def _stage_plan(points):
     plan = []
@@ -195,8 +200,8 @@ def _transform(points, inverse, halved_stages, bits, name, peaks):
             sums = (a_re + b_re, a_im + b_im)
             diffs = (a_re - b_re, a_im - b_im)
             if stage <= halved_stages:
-                sums = tuple((s + 1) >> 1 for s in sums)
-                diffs = tuple((d + 1) >> 1 for d in diffs)
+                sums = tuple(halve(s) for s in sums)
+                diffs = tuple(halve(d) for d in diffs)
             re = re.copy()
             im = im.copy()
             re[first], im[first] = sums

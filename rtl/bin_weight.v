@@ -13,7 +13,7 @@ module bin_weight (
   output [19:0] out_im
 );
 
-  localparam CMUL_LATENCY = 4;
+  localparam CMUL_LATENCY = 4;           // cmul
 
   // READ TRACKING
   // These follow the macro read issued on the same edge.

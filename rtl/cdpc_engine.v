@@ -26,12 +26,15 @@ module cdpc_engine (
   wire       weight_read;
   wire [6:0] weight_bin;
   wire       table_swap;
+  wire       block_done;
 
   engine_ctrl u_ctrl (
     .clk         (clk),
     .rst_n       (rst_n),
     .blk_start   (blk_start),
     .cfg_swap    (cfg_swap),
+    .block_done  (block_done),
+    .out_valid   (out_valid),
     .core_rst_n  (core_rst_n),
     .gate_en     (gate_en),
     .block_start (block_start),
@@ -178,7 +181,8 @@ module cdpc_engine (
     .in_re      (ifft_out_re),
     .in_im      (ifft_out_im),
     .out_valid  (out_valid),
-    .out_sample (out_sample)
+    .out_sample (out_sample),
+    .block_done (block_done)
   );
 
   assign scan_out = 4'b0000;

@@ -4,6 +4,8 @@ module engine_ctrl (
   input        rst_n,
   input        blk_start,
   input        cfg_swap,
+  input        block_done,   // last output position of a block leaves on the next edge
+  input        out_valid,
   output       core_rst_n,   // registered reset for the whole engine
   output       gate_en,
   output       block_start,
@@ -14,17 +16,16 @@ module engine_ctrl (
 );
 
   // Bin 0 is read from the reorder buffer at edge c + 65 + READ_DELAY, where c
-  // samples blk_start. The spectrum register, the multiplier, the IFFT and the
-  // output register then bring output position 0 to the port after another
-  // 3 + CMUL_LATENCY + IFFT_LATENCY edges, so READ_DELAY sets L_eng. The read
-  // must also fall between c + 68 and c + 132 plus the FFT latency, to keep
-  // reads and writes in different halves of the reorder buffer.
+  // samples blk_start. The read data register, the multiplier, the IFFT input
+  // register, the IFFT and the output register then take 3 + CMUL_LATENCY +
+  // IFFT_LATENCY edges, so READ_DELAY sets L_eng. With the 80-edge fft64 the
+  // block's last bin is written at edge c + 147 and the same half is written
+  // again from edge c + 340, so READ_DELAY must lie between 83 and 147.
   localparam ENGINE_LATENCY = 320;
-  localparam IFFT_LATENCY   = 146;
-  localparam CMUL_LATENCY   = 4;
+  localparam CMUL_LATENCY   = 4;        // cmul
+  localparam IFFT_LATENCY   = 149;      // ifft128
   localparam READ_DELAY     = ENGINE_LATENCY - 68 - CMUL_LATENCY - IFFT_LATENCY;
   localparam [6:0] READ_LOAD = READ_DELAY - 1;
-  localparam [8:0] FLUSH_CYCLES = ENGINE_LATENCY + 127;
 
   // PORT REGISTERS
   reg rst_n_q;
@@ -119,29 +120,27 @@ module engine_ctrl (
   end
 
   // FLUSH WINDOW
-  // The gate stays open through the edge that clears out_valid after the
-  // last sample of the newest block.
-  reg [8:0] flush;
-  reg       busy;
+  // Blocks in flight are counted from the start to the last output position,
+  // so the gate never closes on a block that is still in the pipeline,
+  // whatever its depth. At least 128 cycles between starts give at most four.
+  reg [2:0] in_flight;
 
   always @(posedge clk) begin
     if (!rst_n_q) begin
-      flush <= 9'd0;
-      busy <= 1'b0;
-    end else if (start) begin
-      flush <= FLUSH_CYCLES;
-      busy <= 1'b1;
-    end else if (busy) begin
-      flush <= flush - 9'd1;
-      if (flush == 9'd1) begin
-        busy <= 1'b0;
-      end
+      in_flight <= 3'd0;
+    end else if (start & ~block_done) begin
+      in_flight <= in_flight + 3'd1;
+    end else if (block_done & ~start) begin
+      in_flight <= in_flight - 3'd1;
     end
   end
 
+  wire busy = (in_flight != 3'd0);
+
   // The gate is also open during reset so that the data path control flops
-  // see the reset.
-  assign gate_en = ~rst_n_q | start | busy;
+  // see the reset, and while out_valid is high so that the edge after the
+  // last position clears it.
+  assign gate_en = ~rst_n_q | start | busy | out_valid;
 
   assign core_rst_n = rst_n_q;
   assign block_start = start;

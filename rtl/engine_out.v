@@ -6,7 +6,8 @@ module engine_out (
   input  [19:0] in_re,
   input  [19:0] in_im,
   output        out_valid,
-  output [39:0] out_sample
+  output [39:0] out_sample,
+  output        block_done
 );
 
   // POSITION COUNTER
@@ -47,6 +48,7 @@ module engine_out (
   end
 
   assign out_valid = valid_q;
+  assign block_done = rst_n & running & (position == 7'd127);
   assign out_sample = sample_q;
 
 endmodule

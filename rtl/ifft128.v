@@ -90,18 +90,23 @@ module ifft128 (
 
   // STAGE 1 BUTTERFLY
   // The line keeps the unrounded difference, so the loop holds a plain
-  // subtraction and the halving is done on output.
+  // subtraction and the halving is done on output. Halving rounds half to
+  // even. The carry out of bit 0 and the rounding bit of a sum are never both
+  // set, so they enter as one carry-in through the extra low bit pair.
   wire [20:0] a_re = head[41:21];
   wire [20:0] a_im = head[20:0];
   wire [20:0] b_re = {re_q[19], re_q};
   wire [20:0] b_im = {im_q[19], im_q};
 
-  wire [20:0] sum_re = a_re + b_re + 1'b1;
-  wire [20:0] sum_im = a_im + b_im + 1'b1;
   wire [20:0] diff_re = a_re - b_re;
   wire [20:0] diff_im = a_im - b_im;
-  wire [20:0] held_re = a_re + 1'b1;
-  wire [20:0] held_im = a_im + 1'b1;
+
+  wire        carry_re = (a_re[0] & b_re[0]) | ((a_re[0] ^ b_re[0]) & (a_re[1] ^ b_re[1]));
+  wire        carry_im = (a_im[0] & b_im[0]) | ((a_im[0] ^ b_im[0]) & (a_im[1] ^ b_im[1]));
+  wire [20:0] sum_re = {a_re[20:1], 1'b1} + {b_re[20:1], carry_re};
+  wire [20:0] sum_im = {a_im[20:1], 1'b1} + {b_im[20:1], carry_im};
+  wire [19:0] held_re = a_re[20:1] + {19'd0, a_re[0] & a_re[1]};
+  wire [19:0] held_im = a_im[20:1] + {19'd0, a_im[0] & a_im[1]};
 
   wire [20:0] feed_re = s1_second ? diff_re : b_re;
   wire [20:0] feed_im = s1_second ? diff_im : b_im;
@@ -114,7 +119,7 @@ module ifft128 (
     if (s1_second) begin
       s1_out <= {sum_re[20:1], sum_im[20:1]};
     end else begin
-      s1_out <= {held_re[20:1], held_im[20:1]};
+      s1_out <= {held_re, held_im};
     end
   end
 

@@ -153,16 +153,25 @@ module read_sequencer (
   end
 
   // EVENTS
+  // A take at edge 0 or 1 of a stream still sees the closed stream's
+  // counters. The second stage drops its flag while the restart is applied,
+  // so such a take sets nothing.
   reg underrun_q;
   reg overrun_q;
+  reg underrun_event_q;
+  reg overrun_event_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       underrun_q <= 1'b0;
       overrun_q <= 1'b0;
+      underrun_event_q <= 1'b0;
+      overrun_event_q <= 1'b0;
     end else begin
-      underrun_q <= take_q && (x_early || y_early);
-      overrun_q <= take_q && (x_late || y_late);
+      underrun_q <= take_q && !stream_start && (x_early || y_early);
+      overrun_q <= take_q && !stream_start && (x_late || y_late);
+      underrun_event_q <= underrun_q && !stream_start;
+      overrun_event_q <= overrun_q && !stream_start;
     end
   end
 
@@ -182,7 +191,7 @@ module read_sequencer (
   assign y_odd = y_odd_q;
   assign y_tail = y_tail_q;
   assign y_zero = y_zero_q;
-  assign ev_out_underrun = underrun_q;
-  assign ev_out_overrun = overrun_q;
+  assign ev_out_underrun = underrun_event_q;
+  assign ev_out_overrun = overrun_event_q;
 
 endmodule

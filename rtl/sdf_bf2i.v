@@ -11,7 +11,6 @@ module sdf_bf2i #(parameter W = 16, parameter D = 32, parameter HALVE = 0) (
 );
 
   localparam CW = (D >= 64) ? 7 : (D >= 32) ? 6 : (D >= 16) ? 5 : (D >= 8) ? 4 : (D >= 4) ? 3 : (D >= 2) ? 2 : 1;
-  localparam [W:0] ROUND = HALVE;
 
   // PHASE COUNTER
   reg [CW-1:0] count;
@@ -54,12 +53,34 @@ module sdf_bf2i #(parameter W = 16, parameter D = 32, parameter HALVE = 0) (
   wire [W:0] b_re = {in_re[W-1], in_re};
   wire [W:0] b_im = {in_im[W-1], in_im};
 
-  wire [W:0] sum_re = a_re + b_re + ROUND;
-  wire [W:0] sum_im = a_im + b_im + ROUND;
   wire [W:0] diff_re = a_re - b_re;
   wire [W:0] diff_im = a_im - b_im;
-  wire [W:0] held_re = a_re + ROUND;
-  wire [W:0] held_im = a_im + ROUND;
+
+  wire [W-1:0] sum_out_re;
+  wire [W-1:0] sum_out_im;
+  wire [W-1:0] held_out_re;
+  wire [W-1:0] held_out_im;
+
+  // Halving rounds half to even, (s >> 1) + (s[0] & s[1]). For a sum the
+  // carry out of bit 0 and the rounding bit are never both set, so both
+  // enter the upper bits as one carry-in, made by the extra low bit pair.
+  generate
+    if (HALVE != 0) begin : halved
+      wire carry_re = (a_re[0] & b_re[0]) | ((a_re[0] ^ b_re[0]) & (a_re[1] ^ b_re[1]));
+      wire carry_im = (a_im[0] & b_im[0]) | ((a_im[0] ^ b_im[0]) & (a_im[1] ^ b_im[1]));
+      wire [W:0] sum_re = {a_re[W:1], 1'b1} + {b_re[W:1], carry_re};
+      wire [W:0] sum_im = {a_im[W:1], 1'b1} + {b_im[W:1], carry_im};
+      assign sum_out_re = sum_re[W:1];
+      assign sum_out_im = sum_im[W:1];
+      assign held_out_re = a_re[W:1] + {{(W-1){1'b0}}, a_re[0] & a_re[1]};
+      assign held_out_im = a_im[W:1] + {{(W-1){1'b0}}, a_im[0] & a_im[1]};
+    end else begin : plain
+      assign sum_out_re = a_re[W-1:0] + b_re[W-1:0];
+      assign sum_out_im = a_im[W-1:0] + b_im[W-1:0];
+      assign held_out_re = a_re[W-1:0];
+      assign held_out_im = a_im[W-1:0];
+    end
+  endgenerate
 
   integer k;
 
@@ -75,9 +96,9 @@ module sdf_bf2i #(parameter W = 16, parameter D = 32, parameter HALVE = 0) (
 
   always @(posedge clk) begin
     if (second) begin
-      out_q <= {sum_re[W-1+HALVE:HALVE], sum_im[W-1+HALVE:HALVE]};
+      out_q <= {sum_out_re, sum_out_im};
     end else begin
-      out_q <= {held_re[W-1+HALVE:HALVE], held_im[W-1+HALVE:HALVE]};
+      out_q <= {held_out_re, held_out_im};
     end
   end
 

@@ -11,7 +11,6 @@ module sdf_bf2ii #(parameter W = 16, parameter D = 16, parameter HALVE = 0, para
 );
 
   localparam CW = (D >= 32) ? 7 : (D >= 16) ? 6 : (D >= 8) ? 5 : (D >= 4) ? 4 : (D >= 2) ? 3 : 2;
-  localparam [W:0] ROUND = HALVE;
   localparam SW = W + HALVE;
 
   // PHASE COUNTER
@@ -87,12 +86,34 @@ module sdf_bf2ii #(parameter W = 16, parameter D = 16, parameter HALVE = 0, para
   wire signed [W:0] a_re = head_re;
   wire signed [W:0] a_im = head_im;
 
-  wire [W:0] sum_re = a_re + b_re + ROUND;
-  wire [W:0] sum_im = a_im + b_im + ROUND;
   wire [W:0] diff_re = a_re - b_re;
   wire [W:0] diff_im = a_im - b_im;
-  wire [W:0] held_re = a_re + ROUND;
-  wire [W:0] held_im = a_im + ROUND;
+
+  wire [W-1:0] sum_out_re;
+  wire [W-1:0] sum_out_im;
+  wire [W-1:0] held_out_re;
+  wire [W-1:0] held_out_im;
+
+  // Halving rounds half to even, (s >> 1) + (s[0] & s[1]). For a sum the
+  // carry out of bit 0 and the rounding bit are never both set, so both
+  // enter the upper bits as one carry-in, made by the extra low bit pair.
+  generate
+    if (HALVE != 0) begin : halved
+      wire carry_re = (a_re[0] & b_re[0]) | ((a_re[0] ^ b_re[0]) & (a_re[1] ^ b_re[1]));
+      wire carry_im = (a_im[0] & b_im[0]) | ((a_im[0] ^ b_im[0]) & (a_im[1] ^ b_im[1]));
+      wire [W:0] sum_re = {a_re[W:1], 1'b1} + {b_re[W:1], carry_re};
+      wire [W:0] sum_im = {a_im[W:1], 1'b1} + {b_im[W:1], carry_im};
+      assign sum_out_re = sum_re[W:1];
+      assign sum_out_im = sum_im[W:1];
+      assign held_out_re = a_re[W:1] + {{(W-1){1'b0}}, a_re[0] & a_re[1]};
+      assign held_out_im = a_im[W:1] + {{(W-1){1'b0}}, a_im[0] & a_im[1]};
+    end else begin : plain
+      assign sum_out_re = a_re[W-1:0] + b_re[W-1:0];
+      assign sum_out_im = a_im[W-1:0] + b_im[W-1:0];
+      assign held_out_re = a_re[W-1:0];
+      assign held_out_im = a_im[W-1:0];
+    end
+  endgenerate
 
   integer k;
 
@@ -109,9 +130,9 @@ module sdf_bf2ii #(parameter W = 16, parameter D = 16, parameter HALVE = 0, para
 
   always @(posedge clk) begin
     if (second_q) begin
-      out_q <= {sum_re[W-1+HALVE:HALVE], sum_im[W-1+HALVE:HALVE]};
+      out_q <= {sum_out_re, sum_out_im};
     end else begin
-      out_q <= {held_re[W-1+HALVE:HALVE], held_im[W-1+HALVE:HALVE]};
+      out_q <= {held_out_re, held_out_im};
     end
   end
 

@@ -2,11 +2,19 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-golden=${GOLDEN:-tests/cases/golden_trace.txt}
-if [ ! -s "$golden" ]; then
-  echo "trace_match: no golden trace in $golden"
+golden_file=${GOLDEN:-tests/cases/golden_trace.txt.gz}
+if [ ! -s "$golden_file" ]; then
+  echo "trace_match: no golden trace in $golden_file"
   exit 1
 fi
+
+# The golden trace is kept compressed; compare against its text.
+golden=build/trace/golden.txt
+mkdir -p build/trace
+case "$golden_file" in
+  *.gz) gzip -dc "$golden_file" > "$golden" ;;
+  *) cp "$golden_file" "$golden" ;;
+esac
 
 fresh=${1:-}
 if [ -z "$fresh" ]; then

@@ -379,7 +379,7 @@ The engine is a single-clock partition. Every engine port is registered inside t
    * - ``cfg_we``, ``cfg_re``
      - in
      - 1 each
-     - write or read the shadow coefficient table
+     - write or read the shadow coefficient table; never high together (if they are, the write is done and the read is not)
    * - ``cfg_addr``
      - in
      - 7

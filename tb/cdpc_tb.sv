@@ -1282,9 +1282,19 @@ module cdpc_tb;
     reg_expect(REG_TABLE, 32'd0, "TABLE after writing 0");
     swap_tables(32'd1);
     reg_expect(REG_TABLE, 32'd1, "TABLE after a swap");
+
+    // table 0 is the shadow now
+    reg_write(REG_COEF_X + 16'd6, 32'h44440006);
+    reg_write(REG_COEF_Y + 16'd5, 32'h55550005);
+    reg_write(REG_COEF_Y + 16'd6, 32'h66660006);
+    reg_expect(REG_COEF_Y + 16'd5, 32'h55550005, "COEF_Y bin 5 with table 1 active");
+    reg_expect(REG_COEF_Y + 16'd6, 32'h66660006, "COEF_Y bin 6 with table 1 active");
+    reg_expect(REG_COEF_X + 16'd6, 32'h44440006, "COEF_X bin 6 with table 1 active");
     swap_tables(32'd1);
     reg_expect(REG_TABLE, 32'd0, "TABLE after a second swap");
     reg_expect(REG_COEF_X + 16'd5, 32'h11110005, "COEF_X bin 5 after two swaps");
+    reg_expect(REG_COEF_Y + 16'd5, 32'h22220005, "COEF_Y bin 5 after two swaps");
+    reg_expect(REG_COEF_Y + 16'd127, 32'h3333007f, "COEF_Y bin 127 after two swaps");
 
     // forwarding
     forward_expect(request(8'h03, OP_READ, REG_ID, 32'hdeadbeef), 8, request(8'h02, OP_READ, REG_ID, 32'hdeadbeef),
@@ -1308,6 +1318,24 @@ module cdpc_tb;
     reg_expect(REG_RING_STATUS, 32'h1, "RING_STATUS after a truncated frame");
     reg_write(REG_RING_STATUS, 32'h1);
     reg_expect(REG_RING_STATUS, 32'h0, "RING_STATUS cleared");
+
+    // cut after the first address byte, with ring_in_data not parked at zero
+    index = rx_claimed;
+    ring_drive(request(8'h00, OP_WRITE, REG_GAIN_Y, 32'h0badcafe), 3, 1'b1);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h11;
+    @(negedge ring_clk);
+    ring_in_data = 8'h00;
+    repeat (RESPONSE_LIMIT) @(negedge ring_clk);
+    if (rx_count != index) begin
+      fail("ring: a frame of three bytes for this tile was answered");
+      rx_claimed = rx_count;
+    end
+    ring_free = tx_first + FRAME_SPACING;
+    reg_expect(REG_GAIN_Y, 32'hc0004000, "GAIN_Y after a frame of three bytes");
+    reg_expect(REG_RING_STATUS, 32'h1, "RING_STATUS after a frame of three bytes");
+    reg_write(REG_RING_STATUS, 32'h1);
     forward_expect(request(8'h02, OP_WRITE, REG_GAIN_Y, 32'h0badcafe), 4, request(8'h01, OP_WRITE, REG_GAIN_Y, 32'h0badcafe),
                    "truncated frame passing through");
     reg_expect(REG_RING_STATUS, 32'h1, "RING_STATUS after a truncated frame passing through");

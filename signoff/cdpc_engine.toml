@@ -2,9 +2,43 @@ include = "signoff/cdpc_engine.limits.toml"
 design = "designs/cdpc_engine.json"
 
 [files]
-synth = "build/engine/1_synth.v"
-odb = "build/engine/6_final.odb"
-gds = "build/engine/6_final.gds"
+synth = "build/engine/synth.v"
+odb = "build/engine/place.odb"
+
+# MODES
+# One SDC serves both modes; SIGNOFF_MODE selects the periods and the case analysis of scan_en.
+[[mode]]
+name = "func"
+sdc = ["flow/cdpc_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/cdpc_engine.sdc"]
+
+# PORT BUDGETS
+# Every engine port is registered on both sides, so the period is split evenly across the boundary.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
 # MACROS
 [[macro]]

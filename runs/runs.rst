@@ -1,0 +1,52 @@
+Runs
+====
+
+Slack is at SS with 5% OCV and 30 ps setup uncertainty, hold at FF with 8 ps; before the clock tree, clocks are ideal. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis
+     - 8453c29
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 6,907 and 6,446
+     - 01-first-synthesis.rst
+   * - first placement
+     - 6a94c65
+     - cdpc_engine
+     - detailed placement
+     - 0 (worst +156)
+     - 0
+     - -15.4 (ideal clocks)
+     - not run
+     - not run
+     - 7,426
+     - 02-first-placement.rst
+   * - first placement
+     - 6a94c65
+     - cdpc_tile
+     - detailed placement
+     - 0 (worst +1.5)
+     - 0
+     - -9.7 (ideal clocks)
+     - not run
+     - not run
+     - 4,611
+     - 02-first-placement.rst

@@ -7,7 +7,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ENGINE := $(BUILD)/engine
 TILE := $(BUILD)/tile
 
-.PHONY: flow engine-synth engine-floorplan engine-pdn engine-taps engine-scan engine-place engine-abstract \
+.PHONY: test flow engine-synth engine-floorplan engine-pdn engine-taps engine-scan engine-place engine-abstract \
 	tile-synth tile-floorplan tile-pdn tile-taps tile-scan tile-place clean-engine clean-tile FORCE
 
 flow: tile-place engine-abstract
@@ -88,6 +88,10 @@ TILE_ENV = DESIGN=cdpc_tile SDC_FILE=flow/cdpc_tile.sdc \
 ENGINE_ENV += PLACE_DENSITY=0.65
 TILE_ENV += PLACE_DENSITY=0.55
 
+# Signal layers: the engine routes to M5 under the top's M6 straps, the top to M7.
+ENGINE_ENV += TOP_LAYER=M5
+TILE_ENV += TOP_LAYER=M7
+
 $(ENGINE)/floorplan.odb: $(ENGINE)/synth.v flow/engine/floorplan.tcl flow/open.tcl
 	$(call run_stage,flow/engine/floorplan.tcl,$(ENGINE_ENV),8)
 
@@ -143,6 +147,9 @@ $(TILE)/reports/place.rpt: $(TILE)/place.odb flow/report.tcl
 	$(call run_report,$(TILE_ENV),4)
 
 # TARGETS
+test:
+	bash scripts/test.sh
+
 engine-synth: $(ENGINE)/synth.v
 engine-floorplan: $(ENGINE)/floorplan.odb
 engine-pdn: $(ENGINE)/pdn.odb

@@ -6,6 +6,10 @@ repair_tie_fanout */TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout */TIEHIx1_ASAP7_75t_L/H
 buffer_ports -inputs -outputs
 
+# ROUTING LAYERS
+# Set before placement, so that routability-driven placement sees the level's own layers.
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
 # GLOBAL PLACEMENT
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)

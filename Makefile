@@ -107,18 +107,25 @@ $(ENGINE)/scan.odb: $(ENGINE)/taps.odb flow/scan.tcl
 $(ENGINE)/place.odb: $(ENGINE)/scan.odb flow/place.tcl flow/cdpc_engine.sdc
 	$(call run_stage,flow/place.tcl,$(ENGINE_ENV),8)
 
-$(ENGINE)/reports/place.rpt: $(ENGINE)/place.odb flow/report.tcl
+# SCAN CHAINS
+$(ENGINE)/reports/scan_chains.rpt: $(ENGINE)/stitch.odb
+
+# Chains are stitched by location once the flops have their places, one clock domain per chain.
+$(ENGINE)/stitch.odb: $(ENGINE)/place.odb flow/scan_stitch.tcl
+	$(call run_stage,flow/scan_stitch.tcl,$(ENGINE_ENV) CHAIN_REPORT=$(ENGINE)/reports/scan_chains.rpt,8)
+
+$(ENGINE)/reports/place.rpt: $(ENGINE)/stitch.odb flow/report.tcl
 	$(call run_report,$(ENGINE_ENV),8)
 
 # ENGINE ABSTRACT
-# The LEF comes from the placed engine. Each Liberty view is written in a session with its corner
+# The LEF comes from the placed and stitched engine. Each Liberty view is written in a session with its corner
 # alone, from the SDC without driving cells, so that neither corner nor driver leaks into the arcs.
 # A view is published only when its content changes, so the tile restarts only where it must.
-$(ENGINE)/views/cdpc_engine.lef $(ENGINE)/views/cdpc_engine_slow.lib &: $(ENGINE)/place.odb flow/abstract.tcl flow/cdpc_engine.sdc
+$(ENGINE)/views/cdpc_engine.lef $(ENGINE)/views/cdpc_engine_slow.lib &: $(ENGINE)/stitch.odb flow/abstract.tcl flow/cdpc_engine.sdc
 	$(call run_stage,flow/abstract.tcl,$(ENGINE_ENV) CORNERS=slow TIMING_VIEW=1 \
 		LEF=$(ENGINE)/views/cdpc_engine.lef LIBERTY=$(ENGINE)/views/cdpc_engine_slow.lib,4)
 
-$(ENGINE)/views/cdpc_engine_%.lib: $(ENGINE)/place.odb flow/abstract.tcl flow/cdpc_engine.sdc
+$(ENGINE)/views/cdpc_engine_%.lib: $(ENGINE)/stitch.odb flow/abstract.tcl flow/cdpc_engine.sdc
 	$(call run_stage,flow/abstract.tcl,$(ENGINE_ENV) CORNERS=$* TIMING_VIEW=1 LIBERTY=$@,4)
 
 $(ENGINE)/cdpc_engine%: $(ENGINE)/views/cdpc_engine%
@@ -143,7 +150,11 @@ $(TILE)/scan.odb: $(TILE)/taps.odb flow/scan.tcl
 $(TILE)/place.odb: $(TILE)/scan.odb $(ENGINE_VIEWS) flow/place.tcl flow/cdpc_tile.sdc
 	$(call run_stage,flow/place.tcl,$(TILE_ENV),4)
 
-$(TILE)/reports/place.rpt: $(TILE)/place.odb flow/report.tcl
+$(TILE)/stitch.odb: $(TILE)/place.odb $(ENGINE)/reports/scan_chains.rpt flow/scan_stitch.tcl
+	$(call run_stage,flow/scan_stitch.tcl,$(TILE_ENV) CHAIN_REPORT=$(TILE)/reports/scan_chains.rpt \
+		ENGINE_CHAIN_REPORT=$(ENGINE)/reports/scan_chains.rpt,4)
+
+$(TILE)/reports/place.rpt: $(TILE)/stitch.odb flow/report.tcl
 	$(call run_report,$(TILE_ENV),4)
 
 # TARGETS
@@ -155,14 +166,14 @@ engine-floorplan: $(ENGINE)/floorplan.odb
 engine-pdn: $(ENGINE)/pdn.odb
 engine-taps: $(ENGINE)/taps.odb
 engine-scan: $(ENGINE)/scan.odb
-engine-place: $(ENGINE)/place.odb $(ENGINE)/reports/place.rpt
+engine-place: $(ENGINE)/stitch.odb $(ENGINE)/reports/place.rpt
 engine-abstract: $(ENGINE_VIEWS) $(ENGINE_TYPICAL)
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-pdn: $(TILE)/pdn.odb
 tile-taps: $(TILE)/taps.odb
 tile-scan: $(TILE)/scan.odb
-tile-place: $(TILE)/place.odb $(TILE)/reports/place.rpt
+tile-place: $(TILE)/stitch.odb $(TILE)/reports/place.rpt
 
 # Other work shares the level folders, so only the flow's own outputs go.
 FLOW_OUTPUTS = orfs logs reports views rtl.sum synth.v *.odb cdpc_engine.lef cdpc_engine_*.lib

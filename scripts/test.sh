@@ -101,7 +101,7 @@ openroad_with_flow() {
 }
 
 # DATABASE CHECKS
-engine_db=build/engine/place.odb
+engine_db=build/engine/stitch.odb
 
 flow_gate() {
   [ -s "$engine_db" ] || { echo "no $engine_db"; return 1; }
@@ -129,6 +129,16 @@ floorplan_bad() {
     echo "floorplan_check failed the bad database on the delay line and on out_valid"
 }
 
+# The latency script must fail on a trace whose outputs come one cycle late from edge 38000.
+latency_bad() {
+  python3 tests/cases/latency_late_word.py build/trace/trace.txt "$out/late_trace.txt" 38000 || return 1
+  if python3 scripts/latency.py --workload "$out/late_trace.txt" --isolated build/trace/isolated.txt; then
+    echo "latency passed a trace with late outputs"
+    return 1
+  fi
+  echo "latency failed the late trace as it must"
+}
+
 early() {
   local level=$1 input=$2
   [ -s "$input" ] || { echo "no $input"; return 1; }
@@ -136,7 +146,7 @@ early() {
 }
 
 export out engine_db function_checks
-export -f judge_signoff run_signoff function_run flow_env openroad_with_flow flow_gate floorplan floorplan_bad early
+export -f judge_signoff run_signoff function_run flow_env openroad_with_flow flow_gate floorplan floorplan_bad latency_bad early
 
 # STEPS
 # Two lanes run side by side: the engine's flow on 8 threads, and the checks of the RTL on 4. The
@@ -156,6 +166,8 @@ rtl_lane() {
   run_step tile_function 3600 "" function_run tile
   run_step engine_function 3600 "" function_run engine
   run_step trace_match 1800 "" scripts/trace_match.sh
+  run_step latency 900 trace_match scripts/latency.sh
+  run_step latency_bad 300 latency latency_bad
   run_step tile_synth 3600 "" make tile-synth
 }
 
@@ -170,7 +182,7 @@ run_step tile_early 1800 tile_synth,engine_abstract early tile build/tile/synth.
 passed=0
 failed=0
 echo
-for name in model lock tile_function engine_function trace_match tile_synth \
+for name in model lock tile_function engine_function trace_match latency latency_bad tile_synth \
   engine_flow engine_abstract flow_gate engine_early floorplan floorplan_bad tile_early; do
   if [ -f "$out/results/$name" ]; then
     read -r result seconds < "$out/results/$name"

@@ -3,7 +3,7 @@ design = "designs/cdpc_engine.json"
 
 [files]
 synth = "build/engine/synth.v"
-odb = "build/engine/place.odb"
+odb = "build/engine/stitch.odb"
 
 # MODES
 # One SDC serves both modes; SIGNOFF_MODE selects the periods and the case analysis of scan_en.

@@ -3,7 +3,7 @@ design = "designs/cdpc_tile.json"
 
 [files]
 synth = "build/tile/synth.v"
-odb = "build/tile/place.odb"
+odb = "build/tile/stitch.odb"
 
 # MODES
 # One SDC serves both modes; SIGNOFF_MODE selects the periods and the case analysis of scan_en and test_mode.

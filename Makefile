@@ -7,7 +7,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ENGINE := $(BUILD)/engine
 TILE := $(BUILD)/tile
 
-.PHONY: test flow engine-synth engine-floorplan engine-pdn engine-taps engine-scan engine-place engine-abstract \
+.PHONY: test flow scan-shift fourstate engine-synth engine-floorplan engine-pdn engine-taps engine-scan engine-place engine-abstract \
 	tile-synth tile-floorplan tile-pdn tile-taps tile-scan tile-place clean-engine clean-tile FORCE
 
 flow: tile-place engine-abstract
@@ -156,6 +156,32 @@ $(TILE)/stitch.odb: $(TILE)/place.odb $(ENGINE)/reports/scan_chains.rpt flow/sca
 
 $(TILE)/reports/place.rpt: $(TILE)/stitch.odb flow/report.tcl
 	$(call run_report,$(TILE_ENV),4)
+
+# SCAN SHIFT AND FOUR-STATE SIMULATIONS
+# Every chain is flushed in shift mode against its report. A copy with one flop bypassed must fail on
+# its length, so the shift check is seen to catch a broken chain.
+$(ENGINE)/reports/scan_shift.log: $(ENGINE)/stitch.odb scripts/scan_shift.py
+	python3 scripts/scan_shift.py --top cdpc_engine --chains $(ENGINE)/reports/scan_chains.rpt \
+		--work $(ENGINE)/scan_shift $< > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(TILE)/reports/scan_shift.log: $(TILE)/stitch.odb $(ENGINE)/stitch.odb scripts/scan_shift.py
+	python3 scripts/scan_shift.py --top cdpc_tile --chains $(TILE)/reports/scan_chains.rpt \
+		--work $(TILE)/scan_shift $(TILE)/stitch.odb $(ENGINE)/stitch.odb > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(ENGINE)/reports/scan_shift_broken.log: $(ENGINE)/reports/scan_shift.log tests/cases/scan_break.py
+	python3 tests/cases/scan_break.py $(ENGINE)/scan_shift/engine_stitch.v $(ENGINE)/scan_broken.v
+	! python3 scripts/scan_shift.py --top cdpc_engine --chains $(ENGINE)/reports/scan_chains.rpt \
+		--work $(ENGINE)/scan_broken $(ENGINE)/scan_broken.v > $@.new
+	grep -q 'length differs' $@.new
+	mv $@.new $@
+
+scan-shift: $(ENGINE)/reports/scan_shift.log $(ENGINE)/reports/scan_shift_broken.log $(TILE)/reports/scan_shift.log
+
+fourstate:
+	scripts/fourstate.sh --work $(BUILD)/fourstate
+	! scripts/fourstate.sh --work $(BUILD)/fourstate_no_reset --no-reset
 
 # TARGETS
 test:

@@ -72,9 +72,9 @@ run_signoff() {
 
 # FUNCTION
 # Mutants run unless tb/mutants_off says why the bench cannot carry them yet.
-function_checks=lock,design,bench,mutants
+function_checks=lock,design,bench,coverage,mutants
 if [ -f tb/mutants_off ]; then
-  function_checks=lock,design,bench
+  function_checks=lock,design,bench,coverage
 fi
 
 function_run() {
@@ -168,6 +168,7 @@ rtl_lane() {
   run_step trace_match 1800 "" scripts/trace_match.sh
   run_step latency 900 trace_match scripts/latency.sh
   run_step latency_bad 300 latency latency_bad
+  run_step fourstate 900 "" make fourstate
   run_step tile_synth 3600 "" make tile-synth
 }
 
@@ -182,7 +183,7 @@ run_step tile_early 1800 tile_synth,engine_abstract early tile build/tile/synth.
 passed=0
 failed=0
 echo
-for name in model lock tile_function engine_function trace_match latency latency_bad tile_synth \
+for name in model lock tile_function engine_function trace_match latency latency_bad fourstate tile_synth \
   engine_flow engine_abstract flow_gate engine_early floorplan floorplan_bad tile_early; do
   if [ -f "$out/results/$name" ]; then
     read -r result seconds < "$out/results/$name"

@@ -1,0 +1,97 @@
+Verification
+============
+
+The tile testbench (``tb/cdpc_tb.sv``) was written from the plan and the interface note, not from the RTL. It drives the hub, the take strobe and the ring, and checks every output word bit for bit against words that the reference model computes for the same stimulus (``tests/cases/gen_cases.py``). The engine is tested where it stands, through the tile, at ``dut.u_eng_x0`` and its three copies.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - tables loaded and swapped before the first stream (DR-7), 40 frames at the planned rate with complex gains, every word bit exact; prints the sustained rate (875 symbols per 1000 cycles)
+   * - ``restart``
+     - stream start, close and restart at 7 symbols in 8 cycles, the first block's tail after reset and after the restart (DR-2), the unchanged E, write completion
+   * - ``stall``
+     - a 12-cycle hub stall in mid-stream (DR-5): grid and word count unchanged, ``in_underrun`` set
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic with a swap in flight, a symbol and a take in the first cycle after it, configuration read back, the next stream at the same latency (DR-5, DR-9)
+   * - ``ring_reset``
+     - ``ring_rst_n`` alone in mid-traffic, traffic and configuration untouched, a frame in the first ring cycle after it (DR-9)
+   * - ``swap``
+     - a swap followed at once by shadow writes in traffic; every block matches the model with exactly one table (DR-6)
+   * - ``takes``
+     - take latency, early and late takes and their flags, takes at edges 0 and 1 of a stream, RW1C clears (DR-8 in the base revision)
+   * - ``ring``
+     - every register, both shadow tables read back, forwarding and hop count, truncated and dropped frames, bad operations and addresses
+   * - ``isolated``
+     - one symbol (DR-1): the pulse lies in one block and its tail, centred at sample 8, presented at edge 482
+   * - ``rate``
+     - FIFO overrun and a symbol inside the idle count after a close
+
+Coverage and mutants
+--------------------
+
+From ``signoff run --only coverage,mutants`` after the bench's last change (commit 5373499):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - cdpc_tile
+     - 99.84%
+     - 99.56%
+     - 29 of 30
+     - 20 of 20
+   * - cdpc_engine
+     - 100%
+     - 100%
+     - 27 of 30
+     - 18 of 20
+
+Survivors that the bench does not catch, each with the reason:
+
+- Tile, ``ring_node.v``: the frame address register also loads on the idle cycle after a frame cut at byte 2. That frame is discarded, and every executed frame loads both address bytes first, so no output changes. The proof timed out before it could set the mutant aside.
+- Engine, ``engine_ctrl.v`` (blocks in flight): a block start in the same cycle as an earlier block's last output loses one count, so the clock gate could close early. The tile never makes that spacing (starts to one engine are exactly 128 cycles apart in a stream, and 512 idle cycles separate streams), so only a bench that drives the engine directly can reach it. This is a weakness of the bench, listed until the engine gets such a bench.
+- Engine, ``coef_bank.v`` (write and read in one cycle): the bridge never issues both, and the interface note now says what happens if they meet.
+- Engine, two mutants that add coefficient reads that no output uses, and one that holds the data path clock gate open; they change power, not the ports.
+
+The project's own checks
+------------------------
+
+Each of these fails on a bad input kept in tests/cases/ and is run by ``make test`` unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+     - Figure
+   * - ``scripts/trace_match.sh``
+     - the workload's port trace against the golden trace, bit for bit
+     - 40,641 cycles
+   * - ``scripts/latency.sh``
+     - take latency and symbol-to-sample latency from port traces
+     - 8 and 482 cycles
+   * - ``scripts/fourstate.sh``
+     - no control output unknown after reset, in Icarus
+     - 1,191 core and 149 ring cycles, 0 unknown
+   * - ``scripts/scan_shift.py``
+     - every chain flushed in shift mode, length and inversion (``make scan-shift``, outside CI)
+     - engine 4 chains of 1,925 to 1,926 flops; tile 20 chains, 33,680 flops
+   * - ``scripts/flow_gate.tcl``
+     - the placed engine: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
+     - every item passed
+   * - ``scripts/floorplan_check.tcl``
+     - utilization, keep-outs, pin sides, macro orientation, scan flops and chains, routing layers
+     - engine passed
+   * - ``scripts/vt_share.py``
+     - SLVT share of a netlist
+     - engine 23.2% at placement

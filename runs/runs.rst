@@ -50,3 +50,36 @@ Slack is at SS with 5% OCV and 30 ps setup uncertainty, hold at FF with 8 ps; be
      - not run
      - 4,611
      - 02-first-placement.rst
+   * - stitched placement
+     - a9fa160
+     - cdpc_engine
+     - scan stitching
+     - 0
+     - 0
+     - -11.7 (ideal clocks)
+     - not run
+     - not run
+     - 7,427
+     - 03-stitched-placement.rst
+   * - stitched placement
+     - a9fa160
+     - cdpc_tile
+     - scan stitching
+     - 0
+     - 0
+     - -5.1 (ideal clocks)
+     - not run
+     - not run
+     - 4,659
+     - 03-stitched-placement.rst
+   * - first clock tree
+     - a9fa160
+     - cdpc_engine
+     - clock tree
+     - +107.1
+     - 0
+     - +8.8
+     - not run
+     - not run
+     - not measured
+     - 03-stitched-placement.rst

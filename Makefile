@@ -7,7 +7,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ENGINE := $(BUILD)/engine
 TILE := $(BUILD)/tile
 
-.PHONY: test flow scan-shift fourstate engine-synth engine-floorplan engine-pdn engine-taps engine-scan engine-place engine-abstract \
+.PHONY: test flow engine-cts engine-route tile-cts tile-route scan-shift fourstate engine-synth engine-floorplan engine-pdn engine-taps engine-scan engine-place engine-abstract \
 	tile-synth tile-floorplan tile-pdn tile-taps tile-scan tile-place clean-engine clean-tile FORCE
 
 flow: tile-place engine-abstract
@@ -157,6 +157,20 @@ $(TILE)/stitch.odb: $(TILE)/place.odb $(ENGINE)/reports/scan_chains.rpt flow/sca
 $(TILE)/reports/place.rpt: $(TILE)/stitch.odb flow/report.tcl
 	$(call run_report,$(TILE_ENV),4)
 
+# CLOCK TREE AND ROUTING
+# The tree starts from the stitched database; SRAM clock pins join the register tree after it is built.
+$(ENGINE)/cts.odb: $(ENGINE)/stitch.odb flow/cts.tcl flow/figures.tcl flow/cdpc_engine.sdc
+	$(call run_stage,flow/cts.tcl,$(ENGINE_ENV),6)
+
+$(ENGINE)/route.odb: $(ENGINE)/cts.odb flow/route.tcl flow/figures.tcl
+	$(call run_stage,flow/route.tcl,$(ENGINE_ENV),6)
+
+$(TILE)/cts.odb: $(TILE)/stitch.odb flow/cts.tcl flow/figures.tcl flow/cdpc_tile.sdc
+	$(call run_stage,flow/cts.tcl,$(TILE_ENV),4)
+
+$(TILE)/route.odb: $(TILE)/cts.odb flow/route.tcl flow/figures.tcl
+	$(call run_stage,flow/route.tcl,$(TILE_ENV),4)
+
 # SCAN SHIFT AND FOUR-STATE SIMULATIONS
 # Every chain is flushed in shift mode against its report. A copy with one flop bypassed must fail on
 # its length, so the shift check is seen to catch a broken chain.
@@ -194,15 +208,19 @@ engine-taps: $(ENGINE)/taps.odb
 engine-scan: $(ENGINE)/scan.odb
 engine-place: $(ENGINE)/stitch.odb $(ENGINE)/reports/place.rpt
 engine-abstract: $(ENGINE_VIEWS) $(ENGINE_TYPICAL)
+engine-cts: $(ENGINE)/cts.odb
+engine-route: $(ENGINE)/route.odb
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-pdn: $(TILE)/pdn.odb
 tile-taps: $(TILE)/taps.odb
 tile-scan: $(TILE)/scan.odb
 tile-place: $(TILE)/stitch.odb $(TILE)/reports/place.rpt
+tile-cts: $(TILE)/cts.odb
+tile-route: $(TILE)/route.odb
 
 # Other work shares the level folders, so only the flow's own outputs go.
-FLOW_OUTPUTS = orfs logs reports views rtl.sum synth.v *.odb cdpc_engine.lef cdpc_engine_*.lib
+FLOW_OUTPUTS = orfs logs reports views rtl.sum synth.v *.odb *.v cdpc_engine.lef cdpc_engine_*.lib
 
 clean-engine:
 	cd $(ENGINE) && rm -rf $(FLOW_OUTPUTS)

@@ -1,0 +1,127 @@
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/figures.tcl
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um. The tree runs on M4 and up, so it is estimated as
+# M5 (19 ohm/um), which keeps the builder from overbuilding it.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked ahead of the registers, so
+# their clock pins leave the clock nets here and join the register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match fakeram* $master] && ![string match fakeregfile* $master]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      dict lappend sram_clocks [list [$inst getName] [$net getName]] $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAMs taken off the clock nets: [dict size $sram_clocks]"
+
+# TREE
+# Clock buffers come from the first Vt, as the flops do.
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+
+# Each SRAM gets a buffer of its own, fed from the net above the leaf of the nearest register on its
+# clock net. The macro then sits at the registers' depth without loading their leaf, which made the
+# leaf's registers 50 to 90 ps late. Its clock pins take 25 fF each, hence the large buffer.
+proc register_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      # Dummy loads that balance the tree drive nothing.
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[register_leaves $output]
+      }
+    } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend leaves [list $net $x $y]
+    }
+  }
+  return $leaves
+}
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+dict for {key iterms} $sram_clocks {
+  lassign $key name root
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set best {}
+  foreach leaf [register_leaves [$block findNet $root]] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    error "no register below $root for $name"
+  }
+  set parent NULL
+  foreach iterm [[lindex $best 1] getITerms] {
+    set driver [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      set parent [[$driver findITerm A] getNet]
+    }
+  }
+  if {$parent eq "NULL"} {
+    error "the leaf of $name is not driven by a tree buffer"
+  }
+  set label [string map {/ _} $name]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_$label]
+  set net [odb::dbNet_create $block clknet_$label]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "$name on [$parent getName] beside [[lindex $best 1] getName]"
+}
+
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the mean clock arrival at the registers, which the SDC finds only once
+# the tree is built, so it is read again.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+report_figures cts_built
+
+# SETUP REPAIR
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+
+# HOLD REPAIR
+# SLVT is barred from the hold buffers, which only add delay, to keep the SLVT share down. The margin
+# covers the step from estimated to extracted parasitics.
+set slvt {}
+foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
+  if {![get_property $cell dont_use]} {
+    lappend slvt $cell
+  }
+}
+set_dont_use $slvt
+repair_timing -hold -hold_margin 10
+unset_dont_use $slvt
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_figures cts
+
+write_db $::env(OUTPUT)
+write_verilog [file rootname $::env(OUTPUT)].v

@@ -83,3 +83,36 @@ Slack is at SS with 5% OCV and 30 ps setup uncertainty, hold at FF with 8 ps; be
      - not run
      - not measured
      - 03-stitched-placement.rst
+   * - first routing, no scan chains
+     - 30d7415
+     - cdpc_engine
+     - detailed route (stopped at fill)
+     - +89.6 (global route)
+     - 0
+     - +10.1 (global route)
+     - 0
+     - 0
+     - not measured
+     - 04-first-routing.rst
+   * - first routing, stitched
+     - 30d7415
+     - cdpc_engine
+     - global route (GRT-0183)
+     - +107.1 (clock tree)
+     - 0
+     - +8.8 (clock tree)
+     - not reached
+     - not run
+     - not measured
+     - 04-first-routing.rst
+   * - first clock tree
+     - 30d7415
+     - cdpc_tile
+     - clock tree (register tree unbuffered)
+     - -21,667
+     - -8,271,984
+     - -21,559
+     - not run
+     - not run
+     - not measured
+     - 04-first-routing.rst

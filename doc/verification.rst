@@ -91,7 +91,7 @@ Each of these fails on a bad input kept in tests/cases/ and is run by ``make tes
      - every item passed
    * - ``scripts/floorplan_check.tcl``
      - utilization, keep-outs, pin sides, macro orientation, scan flops and chains, routing layers
-     - engine passed
+     - engine passed in CI; tile passed on its stitched placement (run by hand, since CI does not place the tile)
    * - ``scripts/vt_share.py``
      - SLVT share of a netlist
      - engine 23.2% at placement

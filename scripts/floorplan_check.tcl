@@ -386,16 +386,26 @@ report [expr {[llength $problems] == 0}] "routing layers" \
 
 # SCAN FLOPS
 # DFFHQN and DFFLQN have scan twins (SDFH, SDFL), so none of them may be left. Clock gates are not flops.
+# The reset synchronizers' asynchronous-reset flops have no twin, and the synchronizers' first stages
+# stay out of the chains on purpose, so neither counts against scan.
 set scan_flops {}
 set plain {}
+set unchained {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
-    lappend scan_flops $inst
+    if {[string match u_sync_*/first_stage* [$inst getName]]} {
+      lappend unchained [$inst getName]
+    } else {
+      lappend scan_flops $inst
+    }
+  } elseif {[string match DFFASRHQN* $master] && [string match u_rst_*/* [$inst getName]]} {
+    lappend unchained [$inst getName]
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
     lappend plain "[$inst getName] ($master)"
   }
 }
+puts "scan: [llength $unchained] synchronizer flops kept out of the chains"
 report [expr {[llength $plain] == 0 && [llength $scan_flops] > 0}] "scan flops" \
   "[llength $scan_flops] scan flops, [llength $plain] other sequential cells[expr {[llength $plain] ? ": [join [lrange $plain 0 4] {, }]" : ""}]"
 

@@ -50,3 +50,14 @@ Both levels were rebuilt through ``make tile-place`` with the routing layers set
 The SRAM clock pins were taken off the clock nets before the tree was built and joined to the register tree after it, as the ASAP7 notes of the sign-off command advise; the reorder buffer's read clock then arrives 358 ps after the source, against 272 to 328 ps at the registers. The engine holds 52,632 cells after the tree, 22.0% of them SLVT.
 
 What failed: the first global route of the stitched engine stopped with ``GRT-0183`` (heap underflow during 3D maze routing) on net ``u_coef/net3849`` during the incremental route after ``repair_design``. The clock tree's non-default rules are the known trigger, so the next run clears them before global routing. The tile's and the engine's routing were still running when this record was written; their figures are not claimed here.
+
+Logic checks on the stitched placement
+--------------------------------------
+
+``signoff run --only size,structure,crossings`` on the stitched databases (files.odb pointing at them): the engine passed all three (50,848 synthesized cells). The tile first failed structure on the unread ``slip`` pin and crossings on 122 unlisted crossings; with ``slip`` allowed (the slip revision reads it) and the five crossing entries of the handshake and the resets, both pass::
+
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  crossings    7 of 7 items passed, 64 s
+            note: mode shift only shifts scan chains, and was not searched
+
+These are early figures: the final netlist of a routed database has not been checked.

@@ -22,6 +22,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["slip"]
+reason = "slip is tied off in the base revision; the slip revision's ECO reads it in the read sequencer"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through reset_sync in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.release_second"]
+reason = "the core's synchronized reset, passed into the ring domain through u_sync_core_ready so that the ring node knows whether the core can take a request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_bridge.ack_level"]
+reason = "request and acknowledge of the four-phase configuration handshake, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.frame_op", "u_ring.frame_addr", "u_ring.frame_data"]
+reason = "request held stable while the request is high; the bridge captures it under its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.ack_data", "u_bridge.ack_error"]
+reason = "response held stable while the acknowledge is high; the ring node captures it under its synchronized acknowledge"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

@@ -30,7 +30,7 @@ for file in "$database" "$spef" "$engine_report" "$bumps"; do
   [ -s "$file" ] || fail "no $file"
 done
 mkdir -p "$output" || fail "cannot make $output"
-rm -f "$output"/{top_ir.log,metrics.json,power.rpt,VDD*,VSS*}
+rm -f "$output"/{top_ir.log,top_ir_loads.log,loads.odb,metrics.json,power.rpt,VDD*,VSS*}
 
 # ENGINE POWER
 # The engine sign-off run's power at the typical corner, with its four SRAMs taken at the 2 mW that
@@ -76,10 +76,17 @@ for net, volts in (("VDD", 0.7), ("VSS", 0.0)):
     print(f"top_ir: {net} {len(points)} points from {sys.argv[1]}")
 EOF
 
-# ANALYSIS
+# ENGINE LOADS
 start=$(date +%s)
+loads_log=$output/top_ir_loads.log
+INPUT=$database OUTPUT=$output/loads.odb timeout 1200 openroad -no_splash -exit scripts/top_ir_loads.tcl \
+  > "$loads_log" 2>&1 || fail "the engine loads were not written; see $loads_log"
+grep -qE '^\[ERROR|^Error' "$loads_log" && fail "errors in $loads_log"
+[ "$(grep -c '^top_ir: u_eng_.* load at ' "$loads_log")" -eq 4 ] || fail "$loads_log does not name four engine loads"
+
+# ANALYSIS
 log=$output/top_ir.log
-OUTPUT=$output INPUT=$database SPEF=$spef ENGINE_POWER_MW=$engine_mw VSRC_VDD=$output/VDD.loc VSRC_VSS=$output/VSS.loc \
+OUTPUT=$output INPUT=$output/loads.odb SPEF=$spef ENGINE_POWER_MW=$engine_mw VSRC_VDD=$output/VDD.loc VSRC_VSS=$output/VSS.loc \
   FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} timeout 3600 openroad -threads 2 -no_splash -metrics "$output/metrics.json" \
   -exit scripts/top_ir.tcl > "$log" 2>&1
 status=$?

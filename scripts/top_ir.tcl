@@ -31,27 +31,31 @@ set_power_activity -global -activity 0.2 -duty 0.5
 report_power -digits 6 > $output/power.rpt
 
 # MACRO POWER
+# Each engine's power is shared equally between its loads on each rail (scripts/top_ir_loads.tcl).
 set sram_watts 0.002
 set engine_watts [expr {$::env(ENGINE_POWER_MW) / 1000.0}]
 set srams 0
-set engines 0
+set loads {}
 foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    fakeregfile_128x64 {
-      set_pdnsim_inst_power -inst [$inst getName] -power $sram_watts
-      incr srams
-    }
-    cdpc_engine {
-      set_pdnsim_inst_power -inst [$inst getName] -power $engine_watts
-      incr engines
-    }
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeregfile_128x64"} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $sram_watts
+    incr srams
+  } elseif {[regexp {^top_ir_load_(VDD|VSS)$} $master -> net]} {
+    regexp {^top_ir_load_(.*)_(VDD|VSS)_[0-9]+$} [$inst getName] -> engine
+    dict lappend loads "$engine $net" [$inst getName]
   }
 }
-if {!$srams || !$engines} {
-  error "top_ir: found $srams buffer macros and $engines engines"
+if {!$srams || [dict size $loads] != 8} {
+  error "top_ir: found $srams buffer macros and loads for [dict keys $loads]"
 }
-puts [format "top_ir: %d buffer macros at %.3f mW, %d engines at %.3f mW" $srams [expr {$sram_watts * 1e3}] \
-  $engines [expr {$engine_watts * 1e3}]]
+dict for {key names} $loads {
+  foreach name $names {
+    set_pdnsim_inst_power -inst $name -power [expr {$engine_watts / [llength $names]}]
+  }
+}
+puts [format "top_ir: %d buffer macros at %.3f mW, 4 engines at %.3f mW" $srams [expr {$sram_watts * 1e3}] \
+  [expr {$engine_watts * 1e3}]]
 
 # LAYER RESISTANCE
 # The platform gives M8 and M9 none. Their values are the kit's OpenRCX rules (rcx_patterns.rules,

@@ -77,13 +77,14 @@ ENGINE_LEFS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 ENGINE_ENV = DESIGN=cdpc_engine SDC_FILE=flow/cdpc_engine.sdc MACRO_LEFS="$(ENGINE_LEFS)" \
 	SLOW_MACRO_LIBS="$(ENGINE_LIBS)" TYPICAL_MACRO_LIBS="$(ENGINE_LIBS)" FAST_MACRO_LIBS="$(ENGINE_LIBS)"
 
-# The top is built on the engine's abstract after its clock tree, so that it need not wait for the
-# engine's routing. Sign-off and the hand-off read the routed engine's views.
+# The top is built on the routed engine's views, as sign-off and the hand-off read it. A top built on
+# the abstract after the engine's tree missed an output budget by 12 ps once the routed view, whose
+# scan output arc is slower, was read (runs/08).
 TILE_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-TILE_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(ENGINE)/cts_views/cdpc_engine.lef
+TILE_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(ENGINE)/cdpc_engine.lef
 TILE_ENV = DESIGN=cdpc_tile SDC_FILE=flow/cdpc_tile.sdc MACRO_LEFS="$(TILE_LEFS)" \
-	SLOW_MACRO_LIBS="$(TILE_LIBS) $(ENGINE)/cts_views/cdpc_engine_slow.lib" \
-	FAST_MACRO_LIBS="$(TILE_LIBS) $(ENGINE)/cts_views/cdpc_engine_fast.lib"
+	SLOW_MACRO_LIBS="$(TILE_LIBS) $(ENGINE)/cdpc_engine_slow.lib" \
+	FAST_MACRO_LIBS="$(TILE_LIBS) $(ENGINE)/cdpc_engine_fast.lib"
 
 # Global placement density. The engine packs a little above its utilization after scan. The top's
 # strip is mostly free, and a moderate density keeps its logic near the buffers and pins.
@@ -97,8 +98,9 @@ TILE_ENV += TOP_LAYER=M7
 # Repair margins (flow/margins.tcl). The engine met sign-off on the defaults. The top's repairs at
 # estimated parasitics came out 28 ps short of setup (41 ps on a scan output's long wire), 15 ps short
 # of hold and 20 pins over the slew limit once extracted, and four ring registers far from their clock
-# leaf saw 77 ps at the typical corner (runs/06).
-TILE_ENV += SETUP_MARGIN=40 HOLD_MARGIN=25 SLEW_MARGIN=20 CLOCK_PIN_SLEW=65
+# leaf saw 77 ps at the typical corner (runs/06). With a slew margin of 20%, six BUFx2 drivers of
+# configuration data that cross two engines still came out up to 12% over the limit (runs/08).
+TILE_ENV += SETUP_MARGIN=40 HOLD_MARGIN=25 SLEW_MARGIN=30 CLOCK_PIN_SLEW=65
 
 $(ENGINE)/floorplan.odb: $(ENGINE)/synth.v flow/engine/floorplan.tcl flow/open.tcl
 	$(call run_stage,flow/engine/floorplan.tcl,$(ENGINE_ENV),8)
@@ -160,20 +162,7 @@ $(ENGINE)/early/cdpc_engine_%.lib: $(ENGINE)/stitch.odb flow/abstract.tcl flow/c
 
 ENGINE_EARLY = $(patsubst $(ENGINE)/%,$(ENGINE)/early/%,$(ENGINE_VIEWS) $(ENGINE_TYPICAL))
 
-# ENGINE ABSTRACT AFTER THE CLOCK TREE
-# The top's own stages read these, with the engine's clock latency from its tree.
-$(ENGINE)/cts_views/cdpc_engine.lef $(ENGINE)/cts_views/cdpc_engine_slow.lib &: $(ENGINE)/cts.odb flow/abstract.tcl \
-		flow/cdpc_engine.sdc
-	$(call run_stage,flow/abstract.tcl,$(ENGINE_ENV) CORNERS=slow TIMING_VIEW=1 CLOCK_TREE=1 \
-		LEF=$(ENGINE)/cts_views/cdpc_engine.lef LIBERTY=$(ENGINE)/cts_views/cdpc_engine_slow.lib,4)
-
-$(ENGINE)/cts_views/cdpc_engine_fast.lib: $(ENGINE)/cts.odb flow/abstract.tcl flow/cdpc_engine.sdc
-	$(call run_stage,flow/abstract.tcl,$(ENGINE_ENV) CORNERS=fast TIMING_VIEW=1 CLOCK_TREE=1 LIBERTY=$@,4)
-
-ENGINE_CTS_VIEWS = $(ENGINE)/cts_views/cdpc_engine.lef $(ENGINE)/cts_views/cdpc_engine_slow.lib \
-	$(ENGINE)/cts_views/cdpc_engine_fast.lib
-
-$(TILE)/floorplan.odb: $(TILE)/synth.v $(ENGINE_CTS_VIEWS) flow/tile/floorplan.tcl flow/open.tcl
+$(TILE)/floorplan.odb: $(TILE)/synth.v $(ENGINE_VIEWS) flow/tile/floorplan.tcl flow/open.tcl
 	$(call run_stage,flow/tile/floorplan.tcl,$(TILE_ENV),4)
 
 $(TILE)/pdn.odb: $(TILE)/floorplan.odb flow/tile/pdn.tcl
@@ -185,7 +174,7 @@ $(TILE)/taps.odb: $(TILE)/pdn.odb flow/taps.tcl
 $(TILE)/scan.odb: $(TILE)/taps.odb flow/scan.tcl
 	$(call run_stage,flow/scan.tcl,$(TILE_ENV),4)
 
-$(TILE)/place.odb: $(TILE)/scan.odb $(ENGINE_CTS_VIEWS) flow/place.tcl flow/cdpc_tile.sdc
+$(TILE)/place.odb: $(TILE)/scan.odb $(ENGINE_VIEWS) flow/place.tcl flow/cdpc_tile.sdc
 	$(call run_stage,flow/place.tcl,$(TILE_ENV),4)
 
 $(TILE)/stitch.odb: $(TILE)/place.odb $(ENGINE)/reports/scan_chains.rpt flow/scan_stitch.tcl
@@ -205,7 +194,7 @@ $(ENGINE)/cts.odb: $(ENGINE)/stitch.odb flow/cts.tcl flow/figures.tcl flow/margi
 $(ENGINE)/route.odb: $(ENGINE)/cts.odb flow/route.tcl flow/figures.tcl flow/margins.tcl
 	$(call run_stage,flow/route.tcl,$(ENGINE_ENV) ROUTE_THREADS=8,8)
 
-$(TILE)/cts.odb: $(TILE)/stitch.odb $(ENGINE_CTS_VIEWS) flow/cts.tcl flow/figures.tcl flow/margins.tcl flow/cdpc_tile.sdc
+$(TILE)/cts.odb: $(TILE)/stitch.odb $(ENGINE_VIEWS) flow/cts.tcl flow/figures.tcl flow/margins.tcl flow/cdpc_tile.sdc
 	$(call run_stage,flow/cts.tcl,$(TILE_ENV),4)
 	python3 scripts/vt_share.py $(@:.odb=.v)
 

@@ -240,16 +240,34 @@ Floorplan
 
 Engine. About 105 x 105 um at 52% starting utilization, routing M1 to M5 with supply pins on M5. Pins sit on the south edge, inputs toward the west and outputs toward the east, with the scan pins at the ends. Data flow in a U: the FFT occupies the west half going north, the reorder buffer sits at the north-west edge, the two coefficient tables along the north edge, and the IFFT runs down the east half with its delay line macro at the north-east. Macros are placed flush with the core edge with their pins facing the logic they serve, and carry a halo.
 
-Top. About 460 x 155 um (3:1), long side south toward the hub. The four engines stand in a row along the north edge in the order X0, X1, Y0, Y1, with channels of at most 12 um. The south strip holds the top logic. The read sequencer sits at the middle of the south edge beside ``take`` and ``slip``. The four X buffers are placed west of it and the four Y buffers east of it, against the south edge, in pairs facing each other across a shared pin channel, so four channels serve eight macros. The gain multipliers sit beside the buffer banks where the strip's full height is free, and only round, clip and the port registers sit at the pin field. The sample pins are interleaved X and Y bit by bit in the hub's order in the middle of the south edge, and symbol pins flank them. The ring enters at the west edge and leaves at the east edge. Scan ports are on the north edge. Engine data pass through a register stage near each engine's pins before the long run to the buffers. The top routes signals to M7, and over the engines on M6 and M7.
+Top. About 460 x 155 um (3:1), long side south toward the hub. The four engines stand in a row along the north edge in the order X0, X1, Y0, Y1, with channels of at most 12 um. The south strip holds the top logic. The read sequencer sits at the middle of the south edge beside ``take`` and ``slip``. The four X buffers are placed west of it and the four Y buffers east of it, against the south edge, in pairs facing each other across a shared pin channel, so four channels serve eight macros. The gain multipliers sit beside the buffer banks where the strip's full height is free, and only round, clip and the port registers sit at the pin field. The sample pins are interleaved X and Y bit by bit in the hub's order in the middle of the south edge, and symbol pins flank them. The ring enters at the west edge and leaves at the east edge. Each engine's scan ports sit on the south edge right below the engine's own scan pins, and the top's chains, scan enable and test mode spread along the strip, clear of the pin field. Engine data pass through a register stage near each engine's pins before the long run to the buffers. The top routes signals to M7, and over the engines on M6 and M7.
 
 A cluster of spare gates and spare scan flops sits next to the sequencer, and the sequencer region keeps room for 300 cells for the slip revision.
 
 Power
 -----
 
-The engine's grid runs M1 rails and M2, M3 and M5 straps, with pins on M5. The top adds M6 straps that land on the engine pins and an M7 to M9 mesh fed from micro-bumps. The bumps stand on a checkerboard with one column on each pair of M9 straps (43.2 um apart) and four rows 44 um apart, the first over the buffer bank, so each rail has 24 bumps about 61 um apart. Each bump's 16 um pad is modelled as nine feed points along its own net's strap.
+The engine's grid runs M1 rails and M2, M3 and M5 straps, with pins on M5. The top adds M6 straps that land on the engine pins and an M7 to M9 mesh fed from micro-bumps. ASAP7's upper layers have about 0.4 ohm a square, so the top's straps are wide and dense on every layer from M6 up:
 
-We estimate about 110 mW per tile at the typical corner, about 1.5 W/mm2 over 460 x 155 um. The eight buffer macros draw 16 mW in about 4,000 um2, about 2.5 times the tile's average density. The static IR budget of 3% per rail is split 0.5% to the engine and 2.5% to the top, because the two drops add. These power figures are estimates from the macros' 2 mW each and typical cell activity, not from a run.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Share of the layer for each rail
+   * - M6, M7
+     - 0.544
+     - 5.4
+     - 10%
+   * - M8, M9
+     - 1.6
+     - 5.2
+     - 31%
+
+The bumps stand on a 30 um checkerboard centred on the die, six rows of 17, so each rail has 51 bumps 42 um apart and the first row lies over the buffer bank. Each bump's 16 um pad reaches the three or four M9 straps of its own net under it, and each strap is fed every 2 um along the pad.
+
+We estimate about 110 mW per tile at the typical corner, about 1.5 W/mm2 over 460 x 155 um. The eight buffer macros draw 16 mW in about 4,000 um2, about 2.5 times the tile's average density. The static IR budget of 3% per rail is split 0.5% to the engine and 2.5% to the top, because the two drops add. These power figures are estimates from the macros' 2 mW each and typical cell activity, not from a run. The routed engine draws 61.6 mW in its own sign-off run (runs/08), or 45 mW with its four SRAMs at 2 mW, so the four engines alone draw about 180 mW, and the top's grid is sized for that.
 
 Sizing
 ------

@@ -4,43 +4,53 @@ read_db $::env(INPUT)
 set block [ord::get_db_block]
 
 # BUMP PLAN
-# Micro-bumps stand on a checkerboard, one column on each VDD and VSS strap pair and four rows, the
-# first over the buffer bank. A bump's pad reaches its own net's strap over 16 um, which is modelled
-# as a feed point every 2 um along the strap.
-set rows {22.0 66.0 110.0 154.0}
-set pad_length 16.0
+# Micro-bumps stand on a checkerboard of 30 um centred on the die, so each rail's bumps are 42 um
+# apart and the first row lies over the buffer bank. A 16 um pad reaches every strap of its own net
+# under it, which is modelled as a feed point every 2 um along each such strap.
+set pitch 30.0
+set pad 16.0
 set point_step 2.0
 
-set columns {}
+set straps {VDD {} VSS {}}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
       set x [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2}]
-      dict lappend columns $net $x
+      dict lappend straps $net [list $x [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
     }
   }
 }
-if {[llength [dict get $columns VDD]] != [llength [dict get $columns VSS]] || ![llength [dict get $columns VDD]]} {
-  error "M9 straps of VDD and VSS do not pair up: $columns"
-}
+
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set height [ord::dbu_to_microns [$die dy]]
+set columns [expr {int(($width - $pad) / $pitch) + 1}]
+set rows [expr {int(($height - $pad) / $pitch) + 1}]
+set x0 [expr {($width - ($columns - 1) * $pitch) / 2}]
+set y0 [expr {($height - ($rows - 1) * $pitch) / 2}]
 
 set points {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
-foreach net {VDD VSS} {
-  set column 0
-  foreach x [lsort -real [dict get $columns $net]] {
-    set row 0
-    foreach y $rows {
-      if {(($column + $row) % 2 == 0) == ($net eq "VDD")} {
-        dict incr bumps $net
-        for {set offset [expr {-$pad_length / 2}]} {$offset <= $pad_length / 2} {set offset [expr {$offset + $point_step}]} {
-          dict lappend points $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
-        }
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set center_x [expr {$x0 + $column * $pitch}]
+    set center_y [expr {$y0 + $row * $pitch}]
+    set reached 0
+    foreach strap [dict get $straps $net] {
+      lassign $strap x y_min y_max
+      if {abs($x - $center_x) > $pad / 2} continue
+      for {set y [expr {$center_y - $pad / 2}]} {$y <= $center_y + $pad / 2 + 1e-6} {set y [expr {$y + $point_step}]} {
+        if {$y < $y_min || $y > $y_max} continue
+        dict lappend points $net [format {["M9", %.3f, %.3f]} $x $y]
+        incr reached
       }
-      incr row
     }
-    incr column
+    if {!$reached} {
+      error "the $net bump at ($center_x, $center_y) reaches no $net strap"
+    }
+    dict incr bumps $net
   }
 }
 
@@ -51,4 +61,4 @@ foreach net {VDD VSS} {
   puts $file "sources.$net = \[[join [dict get $points $net] {, }]\]"
 }
 close $file
-puts "bumps: [dict get $bumps VDD] VDD, [dict get $bumps VSS] VSS"
+puts "bumps: [dict get $bumps VDD] VDD, [dict get $bumps VSS] VSS, [llength [dict get $points VDD]] and [llength [dict get $points VSS]] points"

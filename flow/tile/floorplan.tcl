@@ -93,7 +93,7 @@ foreach engine_name {x0 x1 y0 y1} {
 # PINS
 # South edge, west to east: symbols X, the first half of the samples, take, slip, clock and reset at
 # the middle, the second half of the samples, symbols Y. Samples interleave X and Y bit by bit.
-# The ring enters on the west edge and leaves on the east edge, scan pins are on the north edge.
+# The ring enters on the west edge and leaves on the east edge.
 proc bits {name width} {
   set names {}
   for {set i 0} {$i < $width} {incr i} {
@@ -108,37 +108,88 @@ proc samples {first last} {
   }
   return $names
 }
-proc place_row {ports edge layer start pitch} {
+proc place_one {port edge layer along} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
+  if {[$block findBTerm $port] eq "NULL"} {
+    error "no port $port"
+  }
+  set along [expr {0.012 + 0.048 * round(($along - 0.012) / 0.048)}]
+  switch $edge {
+    south { set location [list $along 0.144] }
+    north { set location [list $along [expr {[ord::dbu_to_microns [$die yMax]] - 0.144}]] }
+    west { set location [list 0.144 $along] }
+    east { set location [list [expr {[ord::dbu_to_microns [$die xMax]] - 0.144}] $along] }
+  }
+  set size [expr {$edge in {south north} ? {0.024 0.288} : {0.288 0.024}}]
+  place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+}
+proc place_row {ports edge layer start pitch} {
   set index 0
   foreach port $ports {
-    if {[$block findBTerm $port] eq "NULL"} {
-      error "no port $port"
-    }
-    set along [expr {0.012 + 0.048 * round(($start + $index * $pitch - 0.012) / 0.048)}]
-    switch $edge {
-      south { set location [list $along 0.144] }
-      north { set location [list $along [expr {[ord::dbu_to_microns [$die yMax]] - 0.144}]] }
-      west { set location [list 0.144 $along] }
-      east { set location [list [expr {[ord::dbu_to_microns [$die xMax]] - 0.144}] $along] }
-    }
-    set size [expr {$edge in {south north} ? {0.024 0.288} : {0.288 0.024}}]
-    place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    place_one $port $edge $layer [expr {$start + $index * $pitch}]
     incr index
   }
   return $index
 }
 set pin_pitch 0.576
 set south [concat sym_valid [bits sym_x 12] [samples 0 11] take slip clk rst_n [samples 12 23] [bits sym_y 12]]
-set north [concat scan_en test_mode [bits scan_in 20] [bits scan_out 20]]
-set west [concat ring_clk ring_rst_n ring_in_valid [bits ring_in_data 8]]
+set west [concat ring_clk ring_rst_n ring_in_valid [bits ring_in_data 8] {scan_in[19]} {scan_out[19]}]
 set east [concat ring_out_valid [bits ring_out_data 8]]
 set placed 0
-incr placed [place_row $south south M5 [expr {$middle - ([llength $south] - 1) * $pin_pitch / 2}] $pin_pitch]
-incr placed [place_row $north north M5 [expr {$middle - ([llength $north] - 1) * $pin_pitch / 2}] $pin_pitch]
+set field_start [expr {$middle - ([llength $south] - 1) * $pin_pitch / 2}]
+incr placed [place_row $south south M5 $field_start $pin_pitch]
 incr placed [place_row $west west M4 [expr {$bottom + $strip / 2}] $pin_pitch]
 incr placed [place_row $east east M4 [expr {$bottom + $strip / 2}] $pin_pitch]
+
+# SCAN PINS
+# Each engine's scan pins face south, so its chain ports sit on the south edge right below them.
+# Scan ports on the north edge had run 260 um through the middle channel to the engines' pins. The
+# top's own chains, scan enable and test mode spread along the strip. Ports that would fall inside
+# the pin field move out to its nearer end.
+set wanted {}
+foreach {index name} {0 u_eng_x0 1 u_eng_x1 2 u_eng_y0 3 u_eng_y1} {
+  set origin [[[$block findInst $name] getBBox] xMin]
+  foreach pin {scan_in scan_out} {
+    for {set bit 0} {$bit < 4} {incr bit} {
+      set box [[$engine findMTerm "$pin\[$bit\]"] getBBox]
+      lappend wanted [list "$pin\[[expr {4 * $index + $bit}]\]" \
+        [ord::dbu_to_microns [expr {$origin + ([$box xMin] + [$box xMax]) / 2}]]]
+    }
+  }
+}
+foreach {chain fraction} {16 0.15 17 0.5 18 0.85} {
+  set along [expr {$left + $fraction * ($right - $left)}]
+  lappend wanted [list "scan_in\[$chain\]" $along] [list "scan_out\[$chain\]" $along]
+}
+lappend wanted [list scan_en $middle] [list test_mode $middle]
+set field_end [expr {$field_start + ([llength $south] - 1) * $pin_pitch}]
+set west_side {}
+set east_side {}
+foreach item $wanted {
+  if {[lindex $item 1] < $middle} {
+    lappend west_side $item
+  } else {
+    lappend east_side $item
+  }
+}
+set limit [expr {$field_start - $pin_pitch}]
+foreach item [lsort -real -decreasing -index 1 $west_side] {
+  lassign $item port along
+  set along [expr {min($along, $limit)}]
+  place_one $port south M5 $along
+  set limit [expr {$along - $pin_pitch}]
+  incr placed
+}
+set limit [expr {$field_end + $pin_pitch}]
+foreach item [lsort -real -increasing -index 1 $east_side] {
+  lassign $item port along
+  set along [expr {max($along, $limit)}]
+  place_one $port south M5 $along
+  set limit [expr {$along + $pin_pitch}]
+  incr placed
+}
+
 set port_count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {

@@ -199,7 +199,7 @@ $(TILE)/cts.odb: $(TILE)/stitch.odb $(ENGINE_VIEWS) flow/cts.tcl flow/figures.tc
 	python3 scripts/vt_share.py $(@:.odb=.v)
 
 $(TILE)/route.odb: $(TILE)/cts.odb flow/route.tcl flow/figures.tcl flow/margins.tcl
-	$(call run_stage,flow/route.tcl,$(TILE_ENV) ROUTE_THREADS=8,8)
+	$(call run_stage,flow/route.tcl,$(TILE_ENV) ROUTE_THREADS=12,12)
 
 # FINAL DATABASE AND GDS
 # Hold misses found once extracted are mended by LVT to RVT swaps, which move no wire; the final stage

@@ -16,7 +16,9 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 1.0
+# The M6 pairs stand clear of the engines' pin row at their south edge. With the first pair at 1.0 um
+# a VDD strap lay over that row, and detailed routing stalled at 31 markers.
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 3.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0

@@ -92,12 +92,52 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
 }
+
+# SLEW BY VT SWAP
+# The driver of a cell pin that comes within 5% of the cells' 320 ps slew limit once extracted moves
+# from LVT or RVT to SLVT, which shares the layout too. Sign-off's extraction read 1% over the limit
+# on a BUFx2 that the repairs, with a 30% margin on estimated parasitics, had left under it. Macro
+# pins have no limit in their views and are left out. A swap that costs hold is undone.
+set slew_limit 320
+set_max_transition [expr {0.95 * $slew_limit}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -no_line_splits
+set report [sta::redirect_string_end]
+set drivers {}
+foreach line [split $report \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" || [get_property [get_cells -of_objects $pin] is_macro]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {[lsearch -exact $drivers $name] < 0} {
+      lappend drivers $name
+    }
+  }
+}
+foreach name $drivers {
+  set inst [get_cells $name]
+  set master [get_property $inst ref_name]
+  if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin] || [get_lib_cells -quiet */$twin] eq ""} continue
+  set hold [sta::worst_slack_cmd min]
+  replace_cell $inst $twin
+  if {[sta::worst_slack_cmd min] < min($hold, 0.0)} {
+    replace_cell $inst $master
+  } else {
+    dict set swaps $name $twin
+  }
+}
+set_max_transition $slew_limit [current_design]
+puts "Slew by Vt swap: [llength $drivers] drivers near the limit"
+
 set file [open $final.swaps w]
 dict for {name twin} $swaps {
   puts $file "$name $twin"
 }
 close $file
-puts "Hold by Vt swap: [dict size $swaps] cells"
+puts "Vt swaps: [dict size $swaps] cells"
 if {[dict size $swaps]} {
   report_figures final_swapped
 }

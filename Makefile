@@ -7,7 +7,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ENGINE := $(BUILD)/engine
 TILE := $(BUILD)/tile
 
-.PHONY: test flow signoff checks flat-timing bumps engine-cts engine-route engine-final engine-views tile-cts tile-route tile-final tile-views scan-shift fourstate engine-synth engine-floorplan engine-pdn engine-taps engine-scan engine-place engine-abstract \
+.PHONY: test flow signoff checks flat-timing bumps pictures engine-cts engine-route engine-final engine-views tile-cts tile-route tile-final tile-views scan-shift fourstate engine-synth engine-floorplan engine-pdn engine-taps engine-scan engine-place engine-abstract \
 	tile-synth tile-floorplan tile-pdn tile-taps tile-scan tile-place clean-engine clean-tile top-ir FORCE
 
 flow: tile-place engine-abstract
@@ -364,3 +364,11 @@ clean-tile:
 # The top's feed points for the IR check are generated from its power grid and committed.
 bumps: $(TILE)/pdn.odb scripts/bumps.tcl
 	INPUT=$< OUTPUT=signoff/cdpc_tile.bumps.toml openroad -no_splash -exit scripts/bumps.tcl
+
+# Layout pictures for a run record (make pictures RUN=09), from each level's GDS. The Python must
+# have the klayout module.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+pictures: $(ENGINE)/6_final.gds $(TILE)/6_final.gds scripts/layout_picture.py
+	test -n "$(RUN)"
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --width 300 $(ENGINE)/6_final.gds runs/img/engine_final_$(RUN).png
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TILE)/6_final.gds runs/img/tile_final_$(RUN).png

@@ -127,16 +127,16 @@ Each of these fails on a bad input kept in tests/cases/ and is run by ``make tes
      - engine passed in CI; tile passed on its stitched placement (run by hand, since CI does not place the tile)
    * - ``scripts/vt_share.py``
      - SLVT share of a netlist
-     - engine 22.0% and top 0.1% on the final netlists (runs/05, runs/06)
+     - engine 22.0% (runs/08) and top 0.2% (runs/09) on the final netlists
    * - ``scripts/flat_timing.sh``
-     - setup and hold of the top with its four engines flat, from the sign-off runs' final netlists and extracted parasitics (one engine SPEF read under each instance), func and shift at SS and FF, beside the per-level slack; clock arrival of the top's registers, the engines' registers and the SRAMs (``make flat-timing``, outside CI; with 700 ps of extra setup uncertainty it fails, at -725.7 ps in func at SS)
-     - on the pair of runs/05 and runs/06: func setup -25.7 ps at SS and +206.5 ps at FF, hold +22.8 ps at SS and -7.8 ps at FF; shift hold +10.5 ps at SS and -7.8 ps at FF. These are the top's own misses, and no path across the engine boundary is worse. The engines' registers sit 53 ps behind the top's at SS, and the spread across the levels is 145 ps. In shift mode OpenSTA passes no edge through a clock gate whose enable is held, so the engines' gated registers are untimed there (476 of 30,812 counted)
+     - setup and hold of the top with its four engines flat, from the sign-off runs' final netlists and extracted parasitics (one engine SPEF read under each instance), func and shift at SS and FF, beside the per-level slack; clock arrival of the top's registers, the engines' registers and the SRAMs (``make flat-timing``, outside CI; with 700 ps of extra setup uncertainty it fails, at -675.9 ps in func at SS on runs/09)
+     - on the pair of runs/08 and runs/09: func setup +24.1 ps at SS and +360.0 ps at FF, hold +24.8 ps at SS and -0.7 ps at FF (``scan_in[1]`` into ``u_eng_x0``); shift hold +35.1 ps at SS and +7.7 ps at FF (runs/09). On the pair of runs/05 and runs/06 the misses were the top's own (func setup -25.7 ps at SS, hold -7.8 ps at FF). The engines' registers sit 53 ps behind the top's at SS, and the spread across the levels is 145 ps. In shift mode OpenSTA passes no edge through a clock gate whose enable is held, so the engines' gated registers are untimed there (476 of 30,812 counted)
    * - ``scripts/bumps.tcl``
-     - writes the top's bump feed points for the IR check from the M9 straps (``make bumps``); it is a generator, and stops when the straps do not pair up
-     - 24 bumps per rail
+     - writes the top's bump feed points for the IR check from the M9 straps (``make bumps``); it is a generator, and stops when a bump reaches no strap of its net
+     - 51 bumps per rail on a 30 um checkerboard
    * - ``scripts/top_ir.sh``
      - static IR drop of the top on VDD and VSS against its 2.5% share, fed from the bump points only (outside CI, see below); with ``tests/cases/top_ir_one_bump.toml`` it fails
-     - 120.6 mV (17.2%) on VDD and 160.1 mV (22.9%) on VSS, both at ``u_eng_y1``, on the rebuilt top of runs/08: fails
+     - 3.42 mV (0.489%) on VDD and 3.47 mV (0.495%) on VSS on the top of runs/09: passes; 17.2% and 22.9% on the top of runs/08
 
 Static IR drop of the top
 -------------------------
@@ -145,13 +145,15 @@ The sign-off command cannot run its power and IR checks on the top yet (``cdpc_t
 
 - the top's standard cells, from OpenSTA at TT with a vectorless activity of 0.2 toggles per core cycle on every data net and the clocks at their own rate
 - each buffer macro at 2 mW, the specification's assumption
-- each engine at the power of the engine's sign-off run (``power_mw`` in its report.json) less its SRAMs' Liberty power (``macro_power_mw``) plus 2 mW for each of its four SRAMs, spread over its supply pins
+- each engine at the power of the engine's sign-off run (``power_mw`` in its report.json) less its SRAMs' Liberty power (``macro_power_mw``) plus 2 mW for each of its four SRAMs, shared equally between single-pin loads at the top's M5 to M6 vias onto its supply pins (``scripts/top_ir_loads.tcl``)
 
 Each rail is fed only at its points in ``signoff/cdpc_tile.bumps.toml``, each point a 2 um square that must lie on its own net's M9 strap. M8 and M9, which the platform leaves without a resistance, take the values of the kit's OpenRCX rules. The worst drop is the solver's worst node, and its place is the worst cell or macro pin. The check fails when either rail is over 2.5%, and also on any error, unreadable input or missing report.
 
-The figures are estimates. The activity is not the workload's, the macros' pin loads are missing from the cell power because their Liberty views are not read (the solver would add their Liberty power to the 2 mW), and an engine is one load tied to all of its pins, so its own grid is left out and its drop (the engine run's) adds to the top's.
+The engine loads replace each engine in a copy of the database before the analysis. PSM joins a macro's supply pin to the grid at a single node halfway along each pin shape, so an engine left in place would draw its current through the middle of each 120 um M5 pin and along the pin to the nearest M6 via. That stretch of pin is the engine's own, and its sign-off run feeds the whole pin, so it read about 2.5% that belongs to neither level's grid. One load with a pin at every via would tie the vias together at one node and give their mean voltage, so each via gets a load of its own.
 
-We ran it on 2026-12-20 on two tops, each with the engine sign-off report of the same day. Each run took 5 to 7 min on 2 threads. The first run loaded each engine with its whole run's power, before the SRAM change above.
+The figures are estimates. The activity is not the workload's, and the macros' pin loads are missing from the cell power because their Liberty views are not read (the solver would add their Liberty power to the 2 mW). The engine's own drop (its run's) adds to the top's. The M5 pin between two of the top's vias, 5.4 um, is left out of both levels' analyses.
+
+We ran it on 2026-12-20 on three tops, each with the engine sign-off report of runs/08 or the one before it. Each run took 5 to 7 min on 2 threads. The first run loaded each engine with its whole run's power, before the SRAM change above, and the first three rows left each engine as one instance tied to its pins.
 
 .. list-table::
    :header-rows: 1
@@ -180,5 +182,23 @@ We ran it on 2026-12-20 on two tops, each with the engine sign-off report of the
      - 120.6 mV (17.2%)
      - 160.1 mV (22.9%)
      - FAIL
+   * - the same, with each engine as loads at the top's vias
+     - the bumps of runs/08 (24 per rail)
+     - the same
+     - 120.1 mV (17.2%)
+     - 144.7 mV (20.7%)
+     - FAIL
+   * - top of runs/09, dense mesh
+     - ``signoff/cdpc_tile.bumps.toml`` (51 per rail)
+     - 16.7 mW of cells, 16 mW of buffers, 4 x 44.96 mW of engines (212 mW)
+     - 3.42 mV (0.489%)
+     - 3.47 mV (0.495%)
+     - PASS
+   * - the same
+     - ``tests/cases/top_ir_one_bump.toml`` (1 per rail)
+     - the same
+     - 441.6 mV
+     - 377.6 mV
+     - FAIL, as it must
 
-On every run the worst point is the supply pins of ``u_eng_y1``, the engine farthest east. The engines draw most of the power, about twice the plan's 110 mW for the whole tile. With the engines' power set to 1 nW in a scratch copy of their report, the top of runs/06 still gave 21.8 mV (3.11%) on VDD at ``u_buf_y0_even/u_macro`` and 61.7 mV (8.81%) on VSS at (196.9, 15.7) um in the south strip, so the top's grid misses its share even without the engines. The one-bump drops exceed the supply, because the solver is linear, and only show that the check fails. A bump point moved off its strap stops the run with an error.
+On the tops of runs/06 and runs/08 the worst point was at ``u_eng_y1``, the engine farthest east. With loads at the vias it is that engine's east end, where the old mesh's M8 and M9 ended 35 um short of the die's edge. On the top of runs/09 the worst points are clock buffers in the south strip, and the engines' loads read less. The one-bump drops only show that the check fails, since the solver is linear. A bump point moved off its strap stops the run with an error.

@@ -193,3 +193,25 @@ Slack is at SS with 5% OCV and 30 ps setup uncertainty, hold at FF with 8 ps; be
      - 0
      - standard cells on 18.9% of the rows
      - 08-rebuilt-pair.rst
+   * - top stopped in detailed routing (M6 over the engines' pin row)
+     - c4a5158
+     - cdpc_tile
+     - detailed route, stopped at 31 markers
+     -
+     -
+     -
+     - 0
+     - 31 router markers
+     -
+     - 09-top-grid-and-pins.rst
+   * - top with dense grid, scan ports below the engines, routed engine views
+     - dcfe3e1
+     - cdpc_tile
+     - full sign-off with --record, SIGNOFF OPEN (27 passed; power and IR tool rows)
+     - +24.1
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 4,883 (standard cells on 18.9% of the rows)
+     - 09-top-grid-and-pins.rst

@@ -266,20 +266,37 @@ TILE_HANDOFF = $(TILE)/views/cdpc_tile.lef $(TILE)/views/cdpc_tile_slow.lib $(TI
 
 # SIGN-OFF
 # Every level is built to its GDS and judged, the engine first, since the top's levels check reads the
-# engine's run. The top is judged even when the engine fails, and the project's own checks follow.
-signoff: $(ENGINE)/6_final.gds $(ENGINE)/1_synth.v $(ENGINE_HANDOFF) $(TILE)/6_final.gds $(TILE)/1_synth.v \
-		$(TILE_HANDOFF)
-	signoff run signoff/cdpc_engine.toml; engine=$$?; signoff run signoff/cdpc_tile.toml; tile=$$?; \
-		$(MAKE) --no-print-directory checks; checks=$$?; test $$engine -eq 0 -a $$tile -eq 0 -a $$checks -eq 0
+# engine's run; the engine's run overlaps the top's build. Each run's exit status is kept beside its
+# folder, so that the top is judged even when the engine fails, and the project's own checks follow,
+# those that read no sign-off run beside the top's. Run it as make -j 3 signoff: each job pins its own
+# thread count, and three jobs keep the machine's 15 cores busy without oversubscribing them.
+ENGINE_VERDICT = $(BUILD)/signoff/cdpc_engine.status
+TILE_VERDICT = $(BUILD)/signoff/cdpc_tile.status
+
+$(ENGINE_VERDICT): $(ENGINE)/6_final.gds $(ENGINE)/1_synth.v $(ENGINE_HANDOFF) signoff/cdpc_engine.toml
+	mkdir -p $(@D)
+	signoff run signoff/cdpc_engine.toml -j 6; echo $$? > $@
+
+$(TILE_VERDICT): $(ENGINE_VERDICT) $(TILE)/6_final.gds $(TILE)/1_synth.v $(TILE_HANDOFF) signoff/cdpc_tile.toml
+	signoff run signoff/cdpc_tile.toml -j 10; echo $$? > $@
+
+signoff: $(ENGINE_VERDICT) $(TILE_VERDICT) checks
+	@echo "signoff: cdpc_engine exit $$(cat $(ENGINE_VERDICT)), cdpc_tile exit $$(cat $(TILE_VERDICT)), project checks passed"
+	test "$$(cat $(ENGINE_VERDICT))" = 0 -a "$$(cat $(TILE_VERDICT))" = 0
 
 # PROJECT CHECKS
 # Each runs on the final databases and the sign-off runs' netlists and parasitics, and each has a
-# case that must fail.
+# case that must fail. Under make signoff they wait for the runs that they read.
 checks: scan-shift fourstate flat-timing top-ir
 	scripts/latency.sh
 	scripts/trace_match.sh
 	python3 scripts/vt_share.py --top cdpc_engine $(ENGINE)/6_final.v
 	python3 scripts/vt_share.py --top cdpc_tile $(TILE)/6_final.v
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+flat-timing: $(TILE_VERDICT)
+top-ir: $(ENGINE_VERDICT)
+endif
 
 flat-timing:
 	scripts/flat_timing.sh

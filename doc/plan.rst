@@ -228,7 +228,9 @@ There are two modes. In func, ``scan_en`` and ``test_mode`` are 0. In shift, bot
 Clock trees
 -----------
 
-Each level's tree is built from LVT buffers (BUFx4, BUFx8, BUFx12) and estimated as M5 wire. The SRAMs' clock pins leave the net before the tree is built, and each then gets a BUFx12 of its own on the net above the leaf of the nearest register, so the macros sit at the registers' depth. At the top, each engine's clock pin is a sink of the tree with the insertion delay that its Liberty view gives as the clock tree path, so the tree builder balances the engines' registers against the top's. The top is built on the engine's abstract taken after its clock tree, which lets it start while the engine routes. Sign-off and the hand-off use the routed engine's views, whose latency is a little lower, so the top's hold margin at the engine boundary is checked again with them and in flat timing.
+Each level's tree is built from LVT buffers (BUFx4, BUFx8, BUFx12) and estimated as M5 wire. The SRAMs' clock pins leave the net before the tree is built, and each then gets a BUFx12 of its own on the net above the leaf of the nearest register, so the macros sit at the registers' depth. At the top, each engine's clock pin is a sink of the tree with the insertion delay that its Liberty view gives as the clock tree path, so the tree builder balances the engines' registers against the top's. The builder drives each pair of engines from one buffer beside the nearer clock pin, which left the farther pin 120 um down the wire with a slow edge; the flow therefore moves that buffer to the middle of the pair and gives each engine's clock pin a BUFx12 of its own beside it, so that the four engines take the sharp edge that the engine was signed off with, at nearly the same time. The top is built on the routed engine's views, as sign-off and the hand-off read it.
+
+The engine's Liberty view holds for the edges that the engine was signed off with, a BUFx4 at each input. The flow writes a transition limit on each of its input pins: 60 ps at the clock pin, as sign-off allows at a register's clock pin, and the kit's 320 ps at every data pin, the limit of the cells that the pin drives. The top's repairs and sign-off's electrical checks then judge the wires that the top runs to the engines.
 
 Engine port budgets
 -------------------

@@ -92,6 +92,62 @@ dict for {key iterms} $sram_clocks {
   puts "$name on [$parent getName] beside [[lindex $best 1] getName]"
 }
 
+# ENGINE CLOCK PINS
+# The builder fed each pair of engines from one buffer beside the nearer clock pin, so the farther
+# pin sat 120 um down the wire, took a 163 ps edge at the fast corner and its engine's registers
+# clocked 19 ps later across the hierarchy than the engine's view says; the pair's pins also arrived
+# 52 ps apart at the slow corner (runs/09). A buffer that drives engines' clock pins alone moves to the
+# middle of its pins, and each pin gets a buffer of its own beside it, so that the pins of a pair
+# arrive together with the sharp edge that the engine was signed off with.
+set engine_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set engine_pins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set pins {}
+  set others 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set driver $inst
+    } elseif {[$master isBlock] && ![string match fake* [$master getName]]} {
+      lappend pins $iterm
+    } else {
+      incr others
+    }
+  }
+  if {![llength $pins]} continue
+  if {$driver ne "NULL" && !$others && [llength $pins] > 1} {
+    set sum_x 0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+    }
+    lassign [$driver getLocation] x y
+    $driver setLocation [expr {$sum_x / [llength $pins]}] $y
+    puts "[$driver getName] moved to the middle of [llength $pins] engine clock pins"
+  }
+  foreach iterm $pins {
+    set label [string map {/ _} [[$iterm getInst] getName]]
+    set buffer [odb::dbInst_create $block $engine_buffer clkbuf_$label]
+    set leaf [odb::dbNet_create $block clknet_$label]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    $iterm connect $leaf
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a buffer of its own"
+    incr engine_pins
+  }
+}
+if {$engine_pins} {
+  detailed_placement
+}
+
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the mean clock arrival at the registers, which the SDC finds only once
 # the tree is built, so it is read again.

@@ -15,10 +15,10 @@ set ::clock_pin_slew [margin CLOCK_PIN_SLEW 0]
 puts "Margins: setup $::setup_margin ps, hold $::hold_margin ps, slew $::slew_margin %, clock pins [expr {$::clock_pin_slew > 0 ? "$::clock_pin_slew ps" : "unchecked"}]"
 
 # CLOCK PINS OVER THE SLEW LIMIT
-# Sign-off allows 60 ps at a register's clock pin at the typical corner, about 80 ps at the slow one. A
-# clock net whose far registers see more than the level's bound at the slow corner gets a buffer in
-# front of them; the flow's estimate of a
-# clock wire is M5's, as the tree's. Four ring port registers at the far end of a ring clock leaf saw
+# Sign-off allows 60 ps at a register's clock pin at the typical corner, about 80 ps at the slow one,
+# and the engine's view sets 60 ps at its clock pin. A clock net whose far registers or engines see
+# more than the level's bound at the slow corner gets a buffer in front of them; the flow's estimate
+# of a clock wire is M5's, as the tree's. Four ring port registers at the far end of a ring clock leaf saw
 # 77 ps at the typical corner after routing (runs/06).
 proc split_slow_clock_leaves {} {
   if {$::clock_pin_slew <= 0} {
@@ -30,9 +30,11 @@ proc split_slow_clock_leaves {} {
     if {[$net getSigType] ne "CLOCK"} continue
     set pins {}
     foreach pin [get_pins -quiet -of_objects [sta::find_net [$net getName]] -filter "direction==input"] {
-      # Only registers and SRAMs: tree buffers and the engines' clock pins are the tree's own.
+      # Registers, SRAMs and the engines: tree buffers are the tree's own. The builder fed two engines'
+      # clock pins from one buffer beside the nearer, and the farther took 163 ps at the fast corner
+      # (runs/09), an edge for which the engine's view does not hold.
       set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-      if {[$master isBlock] ? ![string match fake* [$master getName]] : ![$master isSequential]} continue
+      if {![$master isBlock] && ![$master isSequential]} continue
       if {[get_property $pin slew_max] > $::clock_pin_slew} {
         lappend pins $pin
       }

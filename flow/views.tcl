@@ -18,6 +18,63 @@ read_sdc $::env(SDC_FILE)
 unset_timing_derate
 write_timing_model -library_name $::env(DESIGN)_$corners -cell_name $::env(DESIGN) $::env(LIBERTY)
 
+# PIN LIMITS
+# The written view sets no transition limit on its pins, and its arcs hold for the sharp edges that
+# the block was signed off with (a BUFx4 at every input, the clock's too). Unlimited, the engines'
+# configuration inputs took up to 564 ps at the slow corner from wires that cross two engines, and
+# two engines' clock pins 148 and 163 ps at the fast corner, from which the engines' registers
+# clocked 19 ps later across the hierarchy than the view's clock tree path said (runs/09). Each
+# data input therefore gets the kit's 320 ps, the limit of the cells that it drives, and each clock
+# input the 60 ps that sign-off allows at a register's clock pin, in every corner's view.
+proc limit_input_pins {liberty clock_limit data_limit} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set supplies {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      lappend supplies [$bterm getName]
+    }
+  }
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "$liberty: the time unit is not 1ps"
+  }
+  set out ""
+  set from 0
+  set counts {clock 0 data 0}
+  foreach {match name indent} [regexp -all -inline -indices {pin\("([^"]+)"\) \{\n(\s*)direction : input;\n} $text] {
+    set pin [string range $text {*}$name]
+    if {$pin in $supplies} continue
+    set kind [expr {$pin in $clock_ports ? "clock" : "data"}]
+    set limit [expr {$kind eq "clock" ? $clock_limit : $data_limit}]
+    set end [lindex $match 1]
+    append out [string range $text $from $end] [string range $text {*}$indent] "max_transition : $limit;\n"
+    set from [expr {$end + 1}]
+    dict incr counts $kind
+  }
+  append out [string range $text $from end]
+  set inputs 0
+  foreach port [get_ports *] {
+    if {[get_property $port direction] eq "input" && [get_full_name $port] ni $supplies} {
+      incr inputs
+    }
+  }
+  if {[dict get $counts clock] + [dict get $counts data] != $inputs || [dict get $counts clock] != [llength $clock_ports]} {
+    error "$liberty: limits set on [dict get $counts clock] clock and [dict get $counts data] data pins of $inputs inputs"
+  }
+  set file [open $liberty w]
+  puts -nonewline $file $out
+  close $file
+  puts "Pin limits: [dict get $counts clock] clock pins at $clock_limit ps, [dict get $counts data] data pins at $data_limit ps"
+}
+limit_input_pins $::env(LIBERTY) 60 320
+
 # PHYSICAL VIEW
 if {[info exists ::env(LEF)]} {
   source $::env(FLOW_DIR)/abstract_lef.tcl

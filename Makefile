@@ -300,7 +300,7 @@ endif
 
 flat-timing:
 	scripts/flat_timing.sh
-	! scripts/flat_timing.sh --extra-uncertainty-ps 700 > $(BUILD)/flat_timing_bad.log
+	! scripts/flat_timing.sh --work $(BUILD)/flat_timing_bad --extra-uncertainty-ps 700 > $(BUILD)/flat_timing_bad.log
 	grep -q 'FAIL, setup slack' $(BUILD)/flat_timing_bad.log
 
 # TOP IR DROP

@@ -118,7 +118,7 @@ Each of these fails on a bad input kept in tests/cases/ and is run by ``make tes
      - 1,191 core and 149 ring cycles, 0 unknown
    * - ``scripts/scan_shift.py``
      - every chain of the routed netlists flushed in shift mode, length and inversion (``make scan-shift``, outside CI)
-     - engine 4 chains of 1,925 to 1,926 flops on the routed netlist of runs/05, and a copy with one flop bypassed fails on its length; tile 20 chains, 33,690 flops on the routed netlists of runs/05 and runs/06 (33 min in Icarus)
+     - engine 4 chains of 1,925 to 1,926 flops on the routed netlist of runs/05, and a copy with one flop bypassed fails on its length; tile 20 chains, 33,690 flops on the routed netlists of runs/05 and runs/06 (33 min in Icarus), and again on the engine of runs/08 with the top of runs/10 (37 min)
    * - ``scripts/flow_gate.tcl``
      - the placed engine: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies
      - every item passed
@@ -127,16 +127,16 @@ Each of these fails on a bad input kept in tests/cases/ and is run by ``make tes
      - engine passed in CI; tile passed on its stitched placement (run by hand, since CI does not place the tile)
    * - ``scripts/vt_share.py``
      - SLVT share of a netlist
-     - engine 22.0% (runs/08) and top 0.2% (runs/09) on the final netlists
+     - engine 22.0% (runs/08) and top 0.35% (runs/10) on the final netlists
    * - ``scripts/flat_timing.sh``
-     - setup and hold of the top with its four engines flat, from the sign-off runs' final netlists and extracted parasitics (one engine SPEF read under each instance), func and shift at SS and FF, beside the per-level slack; clock arrival of the top's registers, the engines' registers and the SRAMs (``make flat-timing``, outside CI; with 700 ps of extra setup uncertainty it fails, at -675.9 ps in func at SS on runs/09)
-     - on the pair of runs/08 and runs/09: func setup +24.1 ps at SS and +360.0 ps at FF, hold +24.8 ps at SS and -0.7 ps at FF (``scan_in[1]`` into ``u_eng_x0``); shift hold +35.1 ps at SS and +7.7 ps at FF (runs/09). On the pair of runs/05 and runs/06 the misses were the top's own (func setup -25.7 ps at SS, hold -7.8 ps at FF). The engines' registers sit 53 ps behind the top's at SS, and the spread across the levels is 145 ps. In shift mode OpenSTA passes no edge through a clock gate whose enable is held, so the engines' gated registers are untimed there (476 of 30,812 counted)
+     - setup and hold of the top with its four engines flat, from the sign-off runs' final netlists and extracted parasitics (one engine SPEF read under each instance), func and shift at SS and FF, beside the per-level slack; clock arrival of the top's registers, the engines' registers and the SRAMs (``make flat-timing``, outside CI; with 700 ps of extra setup uncertainty it fails, at -683.6 ps in func at SS on runs/10, its logs kept apart from the passing run's)
+     - on the pair of runs/08 and runs/10: func setup +16.4 ps at SS and +353.5 ps at FF, hold +17.2 ps at SS and +1.9 ps at FF (``u_eng_x0`` output ``out_sample[20]`` into ``u_obuf_x``); shift hold +35.1 ps at SS and +7.8 ps at FF; clock spread across the levels 70.8 ps at SS. On the pair of runs/08 and runs/09 hold missed by 0.7 ps at FF (``scan_in[1]`` into ``u_eng_x0``), from two engines' clock pins that took 163 and 148 ps edges. On the pair of runs/05 and runs/06 the misses were the top's own (func setup -25.7 ps at SS, hold -7.8 ps at FF). With the pair of runs/09 the engines' registers sat 53 ps behind the top's at SS and the spread across the levels was 145 ps; with runs/10 the engines' mean is 11.7 ps behind the top's. In shift mode OpenSTA passes no edge through a clock gate whose enable is held, so the engines' gated registers are untimed there (476 of 30,812 counted)
    * - ``scripts/bumps.tcl``
      - writes the top's bump feed points for the IR check from the M9 straps (``make bumps``); it is a generator, and stops when a bump reaches no strap of its net
      - 51 bumps per rail on a 30 um checkerboard
    * - ``scripts/top_ir.sh``
      - static IR drop of the top on VDD and VSS against its 2.5% share, fed from the bump points only (outside CI, see below); with ``tests/cases/top_ir_one_bump.toml`` it fails
-     - 3.42 mV (0.489%) on VDD and 3.47 mV (0.495%) on VSS on the top of runs/09: passes; 17.2% and 22.9% on the top of runs/08
+     - 3.52 mV (0.503%) on VDD and 4.37 mV (0.624%) on VSS on the top of runs/10: passes; 0.489% and 0.495% on the top of runs/09; 17.2% and 22.9% on the top of runs/08
 
 Static IR drop of the top
 -------------------------
@@ -153,7 +153,7 @@ The engine loads replace each engine in a copy of the database before the analys
 
 The figures are estimates. The activity is not the workload's, and the macros' pin loads are missing from the cell power because their Liberty views are not read (the solver would add their Liberty power to the 2 mW). The engine's own drop (its run's) adds to the top's. The M5 pin between two of the top's vias, 5.4 um, is left out of both levels' analyses.
 
-We ran it on 2026-12-20 on three tops, each with the engine sign-off report of runs/08 or the one before it. Each run took 5 to 7 min on 2 threads. The first run loaded each engine with its whole run's power, before the SRAM change above, and the first three rows left each engine as one instance tied to its pins.
+It ran on 2026-12-20 on three tops and on 2026-12-21 on the top of runs/10, each with the engine sign-off report of runs/08 or the one before it. Each run took 5 to 7 min on 2 threads. The first run loaded each engine with its whole run's power, before the SRAM change above, and the first three rows left each engine as one instance tied to its pins.
 
 .. list-table::
    :header-rows: 1
@@ -200,5 +200,17 @@ We ran it on 2026-12-20 on three tops, each with the engine sign-off report of r
      - 441.6 mV
      - 377.6 mV
      - FAIL, as it must
+   * - top of runs/10, engines' clock pins on buffers of their own
+     - ``signoff/cdpc_tile.bumps.toml`` (51 per rail)
+     - 4 x 44.96 mW of engines and the top's cells and buffers (213 mW)
+     - 3.52 mV (0.503%)
+     - 4.37 mV (0.624%)
+     - PASS
+   * - the same
+     - ``tests/cases/top_ir_one_bump.toml`` (1 per rail)
+     - the same
+     - 441.79 mV
+     - 377.78 mV
+     - FAIL, as it must
 
-On the tops of runs/06 and runs/08 the worst point was at ``u_eng_y1``, the engine farthest east. With loads at the vias it is that engine's east end, where the old mesh's M8 and M9 ended 35 um short of the die's edge. On the top of runs/09 the worst points are clock buffers in the south strip, and the engines' loads read less. The one-bump drops only show that the check fails, since the solver is linear. A bump point moved off its strap stops the run with an error.
+On the tops of runs/06 and runs/08 the worst point was at ``u_eng_y1``, the engine farthest east. With loads at the vias it is that engine's east end, where the old mesh's M8 and M9 ended 35 um short of the die's edge. On the tops of runs/09 and runs/10 the worst points are clock buffers in the south strip, and the engines' loads read less. The one-bump drops only show that the check fails, since the solver is linear. A bump point moved off its strap stops the run with an error.

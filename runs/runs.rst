@@ -215,3 +215,14 @@ Slack is at SS with 5% OCV and 30 ps setup uncertainty, hold at FF with 8 ps; be
      - 0
      - 4,883 (standard cells on 18.9% of the rows)
      - 09-top-grid-and-pins.rst
+   * - top with engines' clock pins on buffers of their own, engine pin limits
+     - 175f418
+     - cdpc_tile
+     - full sign-off with --record, SIGNOFF OPEN (27 passed; power and IR tool rows)
+     - +16.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 4,898 (standard cells on 19.0% of the rows)
+     - 10-engine-clock-pins.rst

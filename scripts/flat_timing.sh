@@ -1,14 +1,16 @@
 #!/bin/bash
 # Flat timing of the tile with its four engines, from the sign-off runs' final netlists and parasitics.
-# Usage: scripts/flat_timing.sh [--signoff DIR] [--extra-uncertainty-ps PS]
+# Usage: scripts/flat_timing.sh [--signoff DIR] [--work DIR] [--extra-uncertainty-ps PS]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 signoff_dir=build/signoff
+work=build/flat_timing
 extra=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --signoff) signoff_dir=$2; shift 2 ;;
+    --work) work=$2; shift 2 ;;
     --extra-uncertainty-ps) extra=$2; shift 2 ;;
     *) echo "flat_timing: unknown argument $1"; exit 2 ;;
   esac
@@ -19,7 +21,6 @@ for level in cdpc_tile cdpc_engine; do
   test -s "$signoff_dir/$level/layout/final.v" || { echo "flat_timing: FAIL, no $signoff_dir/$level/layout/final.v"; exit 1; }
 done
 
-work=build/flat_timing
 mkdir -p "$work"
 status=0
 for mode in func shift; do

@@ -119,6 +119,8 @@ Flat timing
      - +5733.9
      - +7.8
 
+Run again once the top's sign-off had finished (``scripts/flat_timing.sh``, 17.6 min), it gave the same figures, with each level's own beside them: the top +16.4 ps of setup at SS and +11.2 ps of hold at FF, the engine +107.3 ps and +7.1 ps.
+
 Every mode and corner passes. The clock's spread across the levels went from 145 ps to 70.8 ps at SS (top registers' mean 448.1 ps, engines' 459.8 ps) and from 95.4 ps to 59.0 ps at FF.
 
 The worst hold is now the engine's output ``out_sample[20]`` of ``u_eng_x0`` into ``u_obuf_x/cap0_sample[20]``, +1.9 ps flat. The top's own analysis of the same path gives +21.0 ps, because the engine's view has a single clock-to-output arc for each output, used for setup and hold alike (220.3 ps at the lightest load in the FF view, 209.0 ps on this path with the top's early derate), and the top times hold with it too, while flat the same stretch from the engine's clock pin to the top's register takes 190.1 ps. The view is therefore about 19 ps optimistic for hold on paths out of an engine, and only flat timing sees it. This is open (below).

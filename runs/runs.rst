@@ -226,3 +226,14 @@ Slack is at SS with 5% OCV and 30 ps setup uncertainty, hold at FF with 8 ps; be
      - 0
      - 4,898 (standard cells on 19.0% of the rows)
      - 10-engine-clock-pins.rst
+   * - clean rebuild with make -j 3 signoff (design of runs/08 and runs/09)
+     - 0da7f51
+     - both
+     - both sign-off runs, checks; stopped at flat timing (hold -0.7 ps at FF) after 253.6 min
+     - +107.3 and +24.1
+     - 0
+     - +7.1 and +7.7
+     - 0
+     - 0
+     - 7,736 and 4,883
+     - 11-clean-rebuild.rst

@@ -26,7 +26,7 @@ Bench runs
    * - ``takes``
      - take latency, takes at edges 0 and 1 of a stream (ignored), takes before E on both sides of block 0's completion (zero word and ``out_underrun``, the reader held), takes after E into an incomplete block (zero word and ``out_underrun``, the word used up), late takes and their flags, RW1C clears (DR-8 in the base revision)
    * - ``ring``
-     - every register, both shadow tables read back, forwarding and hop count, truncated and dropped frames, bad operations and addresses
+     - every register, both shadow tables read back, forwarding and hop count, truncated and dropped frames, bad operations and addresses. Requests for this tile are cut after two, three and five bytes, the first two with an address byte on ``ring_in_data`` in the idle cycle after the cut, and each is followed by requests whose responses must echo their own address
    * - ``isolated``
      - one symbol (DR-1): the pulse lies in one block and its tail, centred at sample 8, presented at edge 482
    * - ``rate``
@@ -79,8 +79,11 @@ The two tile branches left are the ``test_mode`` arm of ``reset_sync.v``, which 
 
 Survivors that the bench does not catch, each with the reason:
 
-- Tile, ``ring_node.v``: the frame address register also loads on the idle cycle after a frame cut at byte 2. That frame is discarded, and every executed frame loads both address bytes first, so no output changes. The proof timed out before it could set the mutant aside.
-- Engine, two mutants that add coefficient reads that no output uses, and one that holds the data path clock gate open. They change power, not the ports, and they are the three survivors of the run at commit c089c46.
+- Tile, ``ring_node.v`` line 173 (``in_valid`` stuck at 1 in the load of the low address byte). The byte on ``ring_in_data`` in the idle cycle after a request for this tile cut after byte 2 is taken into ``frame_addr``. ``ring`` drives exactly that case, with 0x11 on ``ring_in_data``, and a copy of the tree with the mutation passed all twelve runs. The mutant is equivalent, which a proof on ``ring_node.v`` alone settles (SymbiYosys, ``abc pdr``, unbounded). It compares the node with its mutant from any start state of both, after a ring reset and under any inputs. ``ring_out_valid``, ``ring_out_data`` and ``req`` must be equal in every cycle, and ``req_op``, ``req_addr`` and ``req_wdata`` in every cycle with ``req`` high, which is when the bridge captures them. The proof passes in 12 s. With the load never taken (``in_valid`` stuck at 0) it fails at step 12 on ``req_addr``. The same change in the load of the high byte (line 170), which the draw did not pick, is proved equivalent in the same way, and ``ring`` now reaches it with a request cut after byte 1.
+- Engine, ``ram_1p_128x64.v`` line 11 (``ce`` of ``u_coef.u_table1`` stuck at 1) and ``coef_bank.v`` line 50 (``shadow_read`` stuck at 1 in the enable of table 0). Both add table reads. A table's read data are used only on the edge after a read that the design also makes (a weighting read, or a shadow read for ``cfg_rdata``), and outside the weighting window ``bin_weight`` forces the spectrum operand to zero, so the coefficient it multiplies has no effect.
+- Engine, ``engine_ctrl.v`` line 143 (``~rst_n_q`` stuck at 1 in ``gate_en``). The data path clock gate stays open, so the data path also takes the edges while no block is in flight.
+
+The three engine mutants change the activity of the table macros and of the gated clock, which the bench cannot see. Copies of the tree with each of them passed all twelve runs of the engine's configuration. The sign-off command's design check refuses every reference from the bench into ``dut`` (``bench/inside``), and a copy of the bench that checked ``gate_en`` of ``u_eng_x0`` while no block was in flight failed that check. The command's own proofs of these three did not finish, and we have no proof of our own for them, so they stay survivors of the run at commit c089c46.
 
 Two engine survivors of the run at commit 72bd1a2 are caught since ``engine_direct`` was added. The tile can reach neither of them:
 
@@ -134,83 +137,11 @@ Each of these fails on a bad input kept in tests/cases/ and is run by ``make tes
    * - ``scripts/bumps.tcl``
      - writes the top's bump feed points for the IR check from the M9 straps (``make bumps``); it is a generator, and stops when a bump reaches no strap of its net
      - 51 bumps per rail on a 30 um checkerboard
-   * - ``scripts/top_ir.sh``
-     - static IR drop of the top on VDD and VSS against its 2.5% share, fed from the bump points only (outside CI, see below); with ``tests/cases/top_ir_one_bump.toml`` it fails
-     - 3.52 mV (0.503%) on VDD and 4.37 mV (0.624%) on VSS on the top of runs/10: passes; 0.489% and 0.495% on the top of runs/09; 17.2% and 22.9% on the top of runs/08
+   * - ``scripts/ring_node_proof.sh``
+     - the ring node against each of its two surviving mutants, unbounded (SymbiYosys, ``abc pdr``); a copy that never loads the low address byte must be found different
+     - both mutants proved equal at the ports in about 13 s each, and the bad copy fails
 
-Static IR drop of the top
--------------------------
+Power and IR drop of the top
+----------------------------
 
-The sign-off command cannot run its power and IR checks on the top yet (``cdpc_tile:power`` and ``cdpc_tile:ir`` in signoff/pending), so ``scripts/top_ir.sh`` stands in for them until it can. It reads the top's final database and the SPEF beside it into OpenROAD and solves each rail at 0.7 V with ``analyze_power_grid``. The loads are:
-
-- the top's standard cells, from OpenSTA at TT with a vectorless activity of 0.2 toggles per core cycle on every data net and the clocks at their own rate
-- each buffer macro at 2 mW, the specification's assumption
-- each engine at the power of the engine's sign-off run (``power_mw`` in its report.json) less its SRAMs' Liberty power (``macro_power_mw``) plus 2 mW for each of its four SRAMs, shared equally between single-pin loads at the top's M5 to M6 vias onto its supply pins (``scripts/top_ir_loads.tcl``)
-
-Each rail is fed only at its points in ``signoff/cdpc_tile.bumps.toml``, each point a 2 um square that must lie on its own net's M9 strap. M8 and M9, which the platform leaves without a resistance, take the values of the kit's OpenRCX rules. The worst drop is the solver's worst node, and its place is the worst cell or macro pin. The check fails when either rail is over 2.5%, and also on any error, unreadable input or missing report.
-
-The engine loads replace each engine in a copy of the database before the analysis. PSM joins a macro's supply pin to the grid at a single node halfway along each pin shape, so an engine left in place would draw its current through the middle of each 120 um M5 pin and along the pin to the nearest M6 via. That stretch of pin is the engine's own, and its sign-off run feeds the whole pin, so it read about 2.5% that belongs to neither level's grid. One load with a pin at every via would tie the vias together at one node and give their mean voltage, so each via gets a load of its own.
-
-The figures are estimates. The activity is not the workload's, and the macros' pin loads are missing from the cell power because their Liberty views are not read (the solver would add their Liberty power to the 2 mW). The engine's own drop (its run's) adds to the top's. The M5 pin between two of the top's vias, 5.4 um, is left out of both levels' analyses.
-
-It ran on 2026-12-20 on three tops and on 2026-12-21 on the top of runs/10, each with the engine sign-off report of runs/08 or the one before it. Each run took 5 to 7 min on 2 threads. The first run loaded each engine with its whole run's power, before the SRAM change above, and the first three rows left each engine as one instance tied to its pins.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Top
-     - Bumps
-     - Load
-     - VDD
-     - VSS
-     - Result
-   * - routed top of runs/06
-     - ``signoff/cdpc_tile.bumps.toml`` (24 per rail)
-     - 16.2 mW of cells, 16 mW of buffers, 4 x 61.78 mW of engines (279 mW)
-     - 171.7 mV (24.5%)
-     - 224.1 mV (32.0%)
-     - FAIL
-   * - the same
-     - ``tests/cases/top_ir_one_bump.toml`` (1 per rail)
-     - the same
-     - 3,214 mV
-     - 4,769 mV
-     - FAIL, as it must
-   * - rebuilt top of runs/08
-     - ``signoff/cdpc_tile.bumps.toml``
-     - 16.6 mW of cells, 16 mW of buffers, 4 x 44.96 mW of engines (212 mW)
-     - 120.6 mV (17.2%)
-     - 160.1 mV (22.9%)
-     - FAIL
-   * - the same, with each engine as loads at the top's vias
-     - the bumps of runs/08 (24 per rail)
-     - the same
-     - 120.1 mV (17.2%)
-     - 144.7 mV (20.7%)
-     - FAIL
-   * - top of runs/09, dense mesh
-     - ``signoff/cdpc_tile.bumps.toml`` (51 per rail)
-     - 16.7 mW of cells, 16 mW of buffers, 4 x 44.96 mW of engines (212 mW)
-     - 3.42 mV (0.489%)
-     - 3.47 mV (0.495%)
-     - PASS
-   * - the same
-     - ``tests/cases/top_ir_one_bump.toml`` (1 per rail)
-     - the same
-     - 441.6 mV
-     - 377.6 mV
-     - FAIL, as it must
-   * - top of runs/10, engines' clock pins on buffers of their own
-     - ``signoff/cdpc_tile.bumps.toml`` (51 per rail)
-     - 4 x 44.96 mW of engines and the top's cells and buffers (213 mW)
-     - 3.52 mV (0.503%)
-     - 4.37 mV (0.624%)
-     - PASS
-   * - the same
-     - ``tests/cases/top_ir_one_bump.toml`` (1 per rail)
-     - the same
-     - 441.79 mV
-     - 377.78 mV
-     - FAIL, as it must
-
-On the tops of runs/06 and runs/08 the worst point was at ``u_eng_y1``, the engine farthest east. With loads at the vias it is that engine's east end, where the old mesh's M8 and M9 ended 35 um short of the die's edge. On the tops of runs/09 and runs/10 the worst points are clock buffers in the south strip, and the engines' loads read less. The one-bump drops only show that the check fails, since the solver is linear. A bump point moved off its strap stops the run with an error.
+The sign-off command runs its power and IR checks at the top, with each engine counted at the power of its own sign-off run and the buffer macros at the specification's 2 mW, and with the bumps of ``signoff/cdpc_tile.bumps.toml`` as the only feed points. On the top of runs/10 (``--only power,ir``) it gave 323.0 mW on the workload at TT, of which 306.5 mW are the engines and buffer macros, and a static drop of 11.7 mV (1.66%) on VDD at a buffer macro and 15.1 mV (2.15%) on VSS at ``u_eng_x0``, against the top's 2.5%. These figures rest on the buffer macros' assumed power and typical-only views, so they are estimates. An earlier script of our own, which fed the engines' power in at the top's vias and took a vectorless activity, read 0.50% and 0.62% on the same top. It stood in while the command could not run these checks, and it was removed once the command could.

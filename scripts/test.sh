@@ -163,6 +163,7 @@ flow_lane() {
 rtl_lane() {
   run_step model 600 "" python3 model/test_model.py
   run_step lock 300 "" signoff lock
+  run_step ring_proof 900 "" scripts/ring_node_proof.sh
   run_step tile_function 3600 "" function_run tile
   run_step engine_function 3600 "" function_run engine
   run_step trace_match 1800 "" scripts/trace_match.sh
@@ -183,7 +184,7 @@ run_step tile_early 1800 tile_synth,engine_abstract early tile build/tile/synth.
 passed=0
 failed=0
 echo
-for name in model lock tile_function engine_function trace_match latency latency_bad fourstate tile_synth \
+for name in model lock ring_proof tile_function engine_function trace_match latency latency_bad fourstate tile_synth \
   engine_flow engine_abstract flow_gate engine_early floorplan floorplan_bad tile_early; do
   if [ -f "$out/results/$name" ]; then
     read -r result seconds < "$out/results/$name"

@@ -22,3 +22,13 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 15100
+
+[[goal]]
+figure = "die_aspect"
+value = "width_um / height_um"
+min = 0.95
+max = 1.05

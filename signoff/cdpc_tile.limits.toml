@@ -9,7 +9,7 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 
 [power]
-macro_mw = { fakeregfile_128x64 = 2.0, fakeregfile_64x64 = 2.0, fakeram7_128x64 = 2.0 }
+macro_mw = { fakeregfile_128x64 = 2.0 }
 
 [[timing.clock]]
 name = ["clk"]
@@ -60,3 +60,13 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_symbols_per_kcycle"
 min = 875
+
+[[goal]]
+figure = "die_area_um2"
+max = 92100
+
+[[goal]]
+figure = "die_aspect"
+value = "width_um / height_um"
+min = 2.7
+max = 3.3

@@ -1635,6 +1635,25 @@ module cdpc_tb;
     reg_expect(REG_GAIN_Y, 32'hc0004000, "GAIN_Y after a frame of three bytes");
     reg_expect(REG_RING_STATUS, 32'h1, "RING_STATUS after a frame of three bytes");
     reg_write(REG_RING_STATUS, 32'h1);
+
+    // cut after byte 1, with the high byte of RING_STATUS on ring_in_data in the idle cycle
+    index = rx_claimed;
+    ring_drive(request(8'h00, OP_WRITE, REG_GAIN_Y, 32'h0badcafe), 2, 1'b1);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = REG_RING_STATUS[15:8];
+    @(negedge ring_clk);
+    ring_in_data = 8'h00;
+    repeat (RESPONSE_LIMIT) @(negedge ring_clk);
+    if (rx_count != index) begin
+      fail("ring: a frame of two bytes for this tile was answered");
+      rx_claimed = rx_count;
+    end
+    ring_free = tx_first + FRAME_SPACING;
+    reg_expect(REG_GAIN_Y, 32'hc0004000, "GAIN_Y after a frame of two bytes");
+    reg_expect(REG_RING_STATUS, 32'h1, "RING_STATUS after a frame of two bytes");
+    reg_write(REG_RING_STATUS, 32'h1);
+    reg_expect(REG_ID, DESIGN_ID, "ID after a frame of two bytes");
     forward_expect(request(8'h02, OP_WRITE, REG_GAIN_Y, 32'h0badcafe), 4, request(8'h01, OP_WRITE, REG_GAIN_Y, 32'h0badcafe),
                    "truncated frame passing through");
     reg_expect(REG_RING_STATUS, 32'h1, "RING_STATUS after a truncated frame passing through");

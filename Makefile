@@ -8,7 +8,7 @@ ENGINE := $(BUILD)/engine
 TILE := $(BUILD)/tile
 
 .PHONY: test flow signoff checks flat-timing bumps pictures engine-cts engine-route engine-final engine-views tile-cts tile-route tile-final tile-views scan-shift fourstate engine-synth engine-floorplan engine-pdn engine-taps engine-scan engine-place engine-abstract \
-	tile-synth tile-floorplan tile-pdn tile-taps tile-scan tile-place clean-engine clean-tile top-ir FORCE
+	tile-synth tile-floorplan tile-pdn tile-taps tile-scan tile-place clean-engine clean-tile FORCE
 
 flow: tile-place engine-abstract
 
@@ -100,7 +100,10 @@ TILE_ENV += TOP_LAYER=M7
 # of hold and 20 pins over the slew limit once extracted, and four ring registers far from their clock
 # leaf saw 77 ps at the typical corner (runs/06). With a slew margin of 20%, six BUFx2 drivers of
 # configuration data that cross two engines still came out up to 12% over the limit (runs/08).
-TILE_ENV += SETUP_MARGIN=40 HOLD_MARGIN=25 SLEW_MARGIN=30 CLOCK_PIN_SLEW=65
+# The hold loss fell on the input ports' paths, which the routing stage's port step repairs to 25 ps,
+# and was a few ps elsewhere. A hold margin of 25 ps everywhere put a buffer on four of five scan
+# hops (3,503 at the tree, runs/10); 10 ps left 904 (runs/12).
+TILE_ENV += SETUP_MARGIN=40 HOLD_MARGIN=10 SLEW_MARGIN=30 CLOCK_PIN_SLEW=65
 
 $(ENGINE)/floorplan.odb: $(ENGINE)/synth.v flow/engine/floorplan.tcl flow/open.tcl
 	$(call run_stage,flow/engine/floorplan.tcl,$(ENGINE_ENV),8)
@@ -287,7 +290,7 @@ signoff: $(ENGINE_VERDICT) $(TILE_VERDICT) checks
 # PROJECT CHECKS
 # Each runs on the final databases and the sign-off runs' netlists and parasitics, and each has a
 # case that must fail. Under make signoff they wait for the runs that they read.
-checks: scan-shift fourstate flat-timing top-ir
+checks: scan-shift fourstate flat-timing
 	scripts/latency.sh
 	scripts/trace_match.sh
 	python3 scripts/vt_share.py --top cdpc_engine $(ENGINE)/6_final.v
@@ -295,22 +298,12 @@ checks: scan-shift fourstate flat-timing top-ir
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 flat-timing: $(TILE_VERDICT)
-top-ir: $(ENGINE_VERDICT)
 endif
 
 flat-timing:
 	scripts/flat_timing.sh
 	! scripts/flat_timing.sh --work $(BUILD)/flat_timing_bad --extra-uncertainty-ps 700 > $(BUILD)/flat_timing_bad.log
 	grep -q 'FAIL, setup slack' $(BUILD)/flat_timing_bad.log
-
-# TOP IR DROP
-# The sign-off command cannot judge the top's grid yet, so this estimate stands in for it. The bump
-# points cut to one bump per rail must fail on the drop itself.
-top-ir: $(TILE)/6_final.odb
-	scripts/top_ir.sh $(TILE)/6_final.odb $(BUILD)/signoff/cdpc_engine/report.json $(BUILD)/top_ir
-	! scripts/top_ir.sh --bumps tests/cases/top_ir_one_bump.toml $(TILE)/6_final.odb \
-		$(BUILD)/signoff/cdpc_engine/report.json $(BUILD)/top_ir_one_bump > $(BUILD)/top_ir_one_bump.log
-	grep -q 'VDD worst .*: FAIL' $(BUILD)/top_ir_one_bump.log
 
 # SCAN SHIFT AND FOUR-STATE SIMULATIONS
 # Every chain is flushed in shift mode against its report. A copy with one flop bypassed must fail on

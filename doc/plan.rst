@@ -148,7 +148,7 @@ The take path is eight registers long: the sequencer's address register, the mac
 
 A take at edges 2 to 469 is early. It returns a zero word and sets ``out_underrun`` without moving the reader, so the take at E always gets word 0 of frame 0 and an early take cannot shift the word count of the stream. From E on, every take moves the reader by one word. The former registers ``stream_start`` at edge 1 from the symbol sampled at edge 0, and the sequencer sees it at edge 2, so the sequencer sets a registered take enable 468 cycles later. The enable adds one gate to the word counter's enable and no register to the loop.
 
-E = 470 carries the margin of 8 words that the slip revision needs. The symbol-to-sample latency follows: symbol 0's pulse centre is output sample 8 (the 8-sample delay), which is word 4, taken at edge E + 4 and presented at edge E + 4 + 8 = 482. The same holds for symbols 1 to 51 of a frame. The centres of symbols 52 to 55 fall into the tail and leave with words 0 to 3 of the next frame, 8 cycles later (490), because the planned take schedule pauses for 8 cycles at the frame's end.
+E = 470 lies 8 cycles after the first take on time. The symbol-to-sample latency follows: symbol 0's pulse centre is output sample 8 (the 8-sample delay), which is word 4, taken at edge E + 4 and presented at edge E + 4 + 8 = 482. The same holds for symbols 1 to 51 of a frame. The centres of symbols 52 to 55 fall into the tail and leave with words 0 to 3 of the next frame, 8 cycles later (490), because the planned take schedule pauses for 8 cycles at the frame's end. The margin in E is this pause and not a lead in every slot. The slip revision's hub moves the takes that reach the next block into the pause, so its reader may run up to 8 words ahead of the planned schedule and never behind it (interface note, slip revision).
 
 Memories
 --------
@@ -232,6 +232,8 @@ Each level's tree is built from LVT buffers (BUFx4, BUFx8, BUFx12) and estimated
 
 The engine's Liberty view holds for the edges that the engine was signed off with, a BUFx4 at each input. The flow writes a transition limit on each of its input pins: 60 ps at the clock pin, as sign-off allows at a register's clock pin, and the kit's 320 ps at every data pin, the limit of the cells that the pin drives. The top's repairs and sign-off's electrical checks then judge the wires that the top runs to the engines.
 
+Each corner's view is written in a session of its own, without the SDC's port driver and output load, which write_timing_model would otherwise count into the arcs. The view gives one clock-to-output arc for each output, from the latest arrival, and the top reads it for hold as well. The fast view's arcs are therefore moved to the earliest arrival of each output, since hold binds at the fast corner and setup there has over 350 ps to spare. The slow view keeps the latest arrival for setup, so the top's hold at the slow corner on the engines' outputs rests on flat timing.
+
 Engine port budgets
 -------------------
 
@@ -240,11 +242,11 @@ Every engine port is registered inside the engine and at the top, and the regist
 Floorplan
 ---------
 
-Engine. About 105 x 105 um at 52% starting utilization, routing M1 to M5 with supply pins on M5. Pins sit on the south edge, inputs toward the west and outputs toward the east, with the scan pins at the ends. Data flow in a U: the FFT occupies the west half going north, the reorder buffer sits at the north-west edge, the two coefficient tables along the north edge, and the IFFT runs down the east half with its delay line macro at the north-east. Macros are placed flush with the core edge with their pins facing the logic they serve, and carry a halo.
+Engine. The core is square and sized from the synthesized cell area at 52% utilization plus the macros: the side is the square root of 6,907 / 0.52 + 1,237 um2, which is 120.5 um. Rounded up to the site width (0.216 um) and the row height (0.27 um), the core is 120.53 x 120.69 um, and a margin of 1.08 um on every side gives a die of 122.69 x 122.85 um (15,072 um2, aspect 1.00). The specification's targets bound the die at 15,100 um2 and the aspect at 0.95 to 1.05, so the outline holds as long as synthesis gives the frozen RTL's cell area. The engine routes M1 to M5 with supply pins on M5. Pins sit on the south edge, inputs toward the west and outputs toward the east, with the scan pins at the ends. Data flow in a U: the FFT occupies the west half going north, the reorder buffer sits at the north-west edge, the two coefficient tables along the north edge, and the IFFT runs down the east half with its delay line macro at the north-east. Macros are placed flush with the core edge with their pins facing the logic they serve, and carry a halo.
 
-Top. About 460 x 155 um (3:1), long side south toward the hub. The four engines stand in a row along the north edge in the order X0, X1, Y0, Y1, with channels of at most 12 um. The south strip holds the top logic. The read sequencer sits at the middle of the south edge beside ``take`` and ``slip``. The four X buffers are placed west of it and the four Y buffers east of it, against the south edge, in pairs facing each other across a shared pin channel, so four channels serve eight macros. The gain multipliers sit beside the buffer banks where the strip's full height is free, and only round, clip and the port registers sit at the pin field. The sample pins are interleaved X and Y bit by bit in the hub's order in the middle of the south edge, and symbol pins flank them. The ring enters at the west edge and leaves at the east edge. Each engine's scan ports sit on the south edge right below the engine's own scan pins, and the top's chains, scan enable and test mode spread along the strip, clear of the pin field. Engine data pass through a register stage near each engine's pins before the long run to the buffers. The top routes signals to M7, and over the engines on M6 and M7.
+Top. The four engines stand in a row along the north edge in the order X0, X1, Y0, Y1, with channels of 10.8 um, over a strip 50 um high. The core is therefore 4 x 122.69 + 3 x 10.8 = 523.2 um wide and 122.85 + 50 = 172.9 um high, 523.37 x 173.07 um on the site grid, and the die is 525.53 x 175.23 um (92,088 um2, aspect 3.0) with the same margin. The specification bounds the die at 92,100 um2 and the aspect at 2.7 to 3.3. The strip holds the buffer macros (33.6 um high) against the south edge with the gain logic above them, and the channels stay under the 12 um that the floorplan allows between engines. The long side faces south toward the hub. The south strip holds the top logic. The read sequencer sits at the middle of the south edge beside ``take`` and ``slip``. The four X buffers are placed west of it and the four Y buffers east of it, against the south edge, in pairs facing each other across a shared pin channel, so four channels serve eight macros. The gain multipliers sit beside the buffer banks where the strip's full height is free, and only round, clip and the port registers sit at the pin field. The sample pins are interleaved X and Y bit by bit in the hub's order in the middle of the south edge, and symbol pins flank them. The ring enters at the west edge and leaves at the east edge. Each engine's scan ports sit on the south edge right below the engine's own scan pins, and the top's chains, scan enable and test mode spread along the strip, clear of the pin field. Engine data pass through a register stage near each engine's pins before the long run to the buffers. The top routes signals to M7, and over the engines on M6 and M7.
 
-A cluster of spare gates and spare scan flops sits next to the sequencer, and the sequencer region keeps room for 300 cells for the slip revision.
+The base revision carries no spare cells. The slip revision's ECO places its new gates and flops on free sites of the rows next to the sequencer's registers, which the strip's low utilization leaves open (19% at the top, runs/10), and legalizes only the new cells. Its flops hang on the clock leaf nets of the sequencer's own registers and join the sequencer's scan chain.
 
 Power
 -----
@@ -269,7 +271,7 @@ The engine's grid runs M1 rails and M2, M3 and M5 straps, with pins on M5. The t
 
 The bumps stand on a 30 um checkerboard centred on the die, six rows of 17, so each rail has 51 bumps 42 um apart and the first row lies over the buffer bank. Each bump's 16 um pad reaches the three or four M9 straps of its own net under it, and each strap is fed every 2 um along the pad.
 
-We estimate about 110 mW per tile at the typical corner, about 1.5 W/mm2 over 460 x 155 um. The eight buffer macros draw 16 mW in about 4,000 um2, about 2.5 times the tile's average density. The static IR budget of 3% per rail is split 0.5% to the engine and 2.5% to the top, because the two drops add. These power figures are estimates from the macros' 2 mW each and typical cell activity, not from a run. The routed engine draws 61.6 mW in its own sign-off run (runs/08), or 45 mW with its four SRAMs at 2 mW, so the four engines alone draw about 180 mW, and the top's grid is sized for that.
+We estimate about 110 mW per tile at the typical corner, about 1.2 W/mm2 over 525.5 x 175.2 um. The eight buffer macros draw 16 mW in about 4,000 um2, about 2.5 times the tile's average density. The static IR budget of 3% per rail is split 0.5% to the engine and 2.5% to the top, because the two drops add. These power figures are estimates from the macros' 2 mW each and typical cell activity, not from a run. The routed engine draws 61.6 mW in its own sign-off run (runs/08), or 45 mW with its four SRAMs at 2 mW, so the four engines alone draw about 180 mW, and the top's grid is sized for that.
 
 Sizing
 ------

@@ -33,8 +33,13 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# A timing view is written without the port driver and load. write_timing_model counts the clock
+# port's driver into every arc, and the output load into every clock-to-output arc on top of the
+# load that the parent gives it (10 ps too late on the engine's outputs, runs/12).
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
+}
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -75,6 +75,80 @@ proc limit_input_pins {liberty clock_limit data_limit} {
 }
 limit_input_pins $::env(LIBERTY) 60 320
 
+# EARLY OUTPUTS
+# write_timing_model gives each output one clock-to-output arc, from the latest arrival, and the
+# parent reads it for hold as well. Hold binds at the fast corner and setup there has hundreds of ps
+# to spare, so the fast view's arcs are moved to the earliest arrival, output by output and edge by
+# edge. The top's hold on the engines' outputs read 19 ps better than flat timing before (runs/10).
+proc early_outputs {liberty} {
+  set block [ord::get_db_block]
+  set shifts {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} continue
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set shift {}
+    foreach edge {rise fall} {
+      set late [get_property $pin arrival_max_$edge]
+      set early [get_property $pin arrival_min_$edge]
+      if {[string is double -strict $late] && [string is double -strict $early] && $early <= $late} {
+        dict set shift $edge [expr {$early - $late}]
+      }
+    }
+    if {[dict size $shift] == 2} {
+      dict set shifts [$bterm getName] $shift
+    }
+  }
+
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set out ""
+  set from 0
+  set moved 0
+  set largest 0.0
+  foreach {match name} [regexp -all -inline -indices {pin\("([^"]+)"\) \{\n\s*direction : output;} $text] {
+    set port [string range $text {*}$name]
+    set start [lindex $match 1]
+    if {[regexp -indices -start $start {\n\s*(pin|bus)\(} $text next]} {
+      set end [lindex $next 0]
+    } else {
+      set end [string length $text]
+    }
+    set body [string range $text $start [expr {$end - 1}]]
+    if {![regexp {timing_type : rising_edge;} $body]} continue
+    if {[regexp -all {timing_type : rising_edge;} $body] != 1 || ![dict exists $shifts $port]} {
+      error "$liberty: $port has a clock-to-output arc but no single early and late arrival"
+    }
+    foreach edge {rise fall} {
+      set delta [dict get $shifts $port $edge]
+      set largest [expr {min($largest, $delta)}]
+      set pattern "cell_$edge\\(\[^)\]*\\)\[^\\n\]*\\n\\s*index_1\\(\"\[^\"\]*\"\\);\\n\\s*values\\(\"(\[^\"\]*)\"\\)"
+      if {![regexp -indices $pattern $body all values]} {
+        error "$liberty: no cell_$edge table on $port"
+      }
+      set shifted [join [lmap value [split [string range $body {*}$values] ,] {format %.5f [expr {[string trim $value] + $delta}]}] ,]
+      set body [string replace $body {*}$values $shifted]
+    }
+    append out [string range $text $from [expr {$start - 1}]] $body
+    set from $end
+    incr moved
+  }
+  append out [string range $text $from end]
+  if {!$moved} {
+    error "$liberty: no clock-to-output arc found"
+  }
+  set file [open $liberty w]
+  puts -nonewline $file $out
+  close $file
+  puts [format "Early outputs: %d arcs moved, by up to %.1f ps" $moved [expr {-$largest}]]
+}
+if {$corners eq "fast"} {
+  early_outputs $::env(LIBERTY)
+}
+
 # PHYSICAL VIEW
 if {[info exists ::env(LEF)]} {
   source $::env(FLOW_DIR)/abstract_lef.tcl

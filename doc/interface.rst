@@ -55,7 +55,7 @@ Every tile port is registered next to its pin.
      - in
      - 1
      - clk
-     - reserved for the slip revision, not read in the base revision
+     - with ``take``, discard one word (slip revision); not read in the base revision
    * - ``smp_x0``, ``smp_x1``, ``smp_y0``, ``smp_y1``
      - out
      - 24 each
@@ -152,7 +152,7 @@ The hub cannot see the close, so it counts from its own last symbol. A stream cl
 Sample output
 -------------
 
-The hub pulls one word per ``take``. A word holds two consecutive samples of each polarization, the earlier one on ``smp_x0`` and ``smp_y0``. A frame yields 56 words (112 samples at two samples per symbol). The hub takes 56 words per frame for every frame of a stream, including the 8 closing frames.
+The hub pulls one word per ``take``. A word holds two consecutive samples of each polarization, the earlier one on ``smp_x0`` and ``smp_y0``. A frame yields 56 words (112 samples at two samples per symbol). A stream of N blocks has N frames, its data frames and the 8 closing frames. The hub takes 56 words per frame for every frame of a stream, including the 8 closing frames. A hub that slips follows the take rules of the slip revision instead.
 
 .. list-table:: Output timing
    :header-rows: 1
@@ -168,9 +168,9 @@ The hub pulls one word per ``take``. A word holds two consecutive samples of eac
    * - symbol-to-sample latency
      - 482 cycles for symbols 0 to 51 of a frame and 490 for symbols 52 to 55, whose pulse centre falls in the tail, from the edge that samples a symbol sent in the burst pattern to the edge at which its pulse centre appears, on the planned take schedule
    * - write completion of block b
-     - the last sample of block b is written at edge 461 + 64b
+     - the last sample of block b is written at edge 461 + 64b, for b = 0 to N - 1. Blocks N and later are never written.
 
-The reader starts at word 0 of block 0. From edge E on, each take advances it by exactly one word, whether its data are good or not, so the word count of a stream never slips. A take before edge E is early and leaves the reader where it is. The tail of block b - 1 is added to words 0 to 7 of block b. The tail of the block before the first block of a stream is taken as zero.
+The reader starts at word 0 of block 0. From edge E on, each take advances it by exactly one word (two on a slip take, see Slip revision), whether its data are good or not, so an early or late take never shifts the words that follow it. A take before edge E is early and leaves the reader where it is. The tail of block b - 1 is added to words 0 to 7 of block b. The tail of the block before the first block of a stream is taken as zero.
 
 .. list-table:: Take events
    :header-rows: 1
@@ -179,14 +179,14 @@ The reader starts at word 0 of block 0. From edge E on, each take advances it by
      - Result
    * - a take at edge t >= 470 reads block b and the last sample of block b was written at edge t - 1 or earlier
      - normal word
-   * - a take at edge t >= 470 reads block b and block b is not yet complete (t <= 461 + 64b)
+   * - a take at edge t >= 470 reads block b, and block b is not yet complete (t <= 461 + 64b) or is never written (b >= N)
      - the word is zero and sticky ``out_underrun`` is set; the buffers are not read; the reader still moves on by one word
    * - a take at edge t reads block b and the writer's first write of block b + 4 was at edge t - 1 or earlier, or of block b + 3 for a word w < 8
      - the data are not specified and sticky ``out_overrun`` is set; the buffers are not read
-   * - a take at edge t whose reads (at edge t + 2) meet the first three writes of that block
+   * - a take at edge t reads block b, and its reads (at edge t + 2) meet one of the first three writes of block b + 4, or of block b + 3 for a word w < 8
      - not flagged; the data are not specified
-   * - a take sampled at edge 0 or 1 of a stream
-     - sets no flag and does not advance the reader, which starts at word 0 of block 0; ``smp_*`` show a zero word 8 cycles later
+   * - a take sampled at edge t = 0 or 1 of a stream
+     - sets no flag and does not advance the reader, which starts at word 0 of block 0; ``smp_*`` show a zero word at edge t + 8
    * - a take sampled at edges 2 to 469 of a stream, even when block 0 is already complete
      - the word is zero and sticky ``out_underrun`` is set; the buffers are not read and the reader does not advance
    * - a take after a core reset, before any stream has opened
@@ -194,7 +194,52 @@ The reader starts at word 0 of block 0. From edge E on, each take advances it by
    * - no take
      - ``smp_*`` hold their value
 
-The writer starts block b at edge 334 + 64b. The 8-cycle margin in E lets the slip revision's reader run up to 8 words ahead of the planned schedule; the hub may have at most 8 net slips outstanding.
+The writer starts block b at edge 334 + 64b.
+
+Slip revision
+-------------
+
+The slip revision reads ``slip``, which is sampled at the same edge as ``take``. With ``slip`` low it behaves as the base revision, and E, L_take, the planned take schedule and the symbol-to-sample latency are the same in both.
+
+When ``slip`` and ``take`` are both high at edge t >= 470 and the reader is at word w, word w is discarded together with its tail add, and the take is served from word w + 1. The reader moves on to word w + 2, whatever the outcome of the served word. The served word reaches ``smp_*`` at edge t + 8 like any other. The tile keeps no count of slips.
+
+We call the number of words by which the reader runs ahead of the planned schedule the hub's net slips outstanding, k. With k outstanding, the take of slot j in frame f gets stream word 56f + j + k. k is 0 when a stream opens. Every served slip adds one, and every planned take that the hub leaves out takes one away. A slip that is ignored does not count, and a take moved to another edge is not left out. The hub must keep three rules:
+
+- 0 <= k <= 8 at every edge, so a take may be left out only to cancel a slip.
+- A take whose served word lies in block b is sampled at edge max(470, 462 + 64b) or later.
+- The stream ends with k = 0. In a stream of N blocks with s slips the hub makes 56N - s takes from edge 470 on, and the last of them gets word 56N - 1, so the stream's last word is never slipped.
+
+E lies 8 edges after edge 462, the first at which a word of block 0 could be read, and on the planned schedule those 8 edges recur as each frame's pause (edges 526 + 64f to 533 + 64f). They are not a lead in every slot. The last planned take of frame f (slot 55) is sampled at the edge at which block f + 1 completes, so a hub that keeps every take on plan after one slip gets a zero word with ``out_underrun`` in every frame. A hub with k outstanding therefore moves the takes of frame f that reach block f + 1, at most its last k, into the pause and keeps every other take on plan. The pause holds 8 takes, which sets the upper bound on k. The lower bound keeps the reader on or ahead of the planned schedule, because a reader that lags far behind it meets the writes that overwrite its words, first without a flag and then with ``out_overrun``.
+
+.. list-table:: Slip events
+   :header-rows: 1
+
+   * - Event
+     - Result
+   * - ``slip`` without ``take``, or while the core reset is applied
+     - ignored
+   * - ``slip`` and ``take`` at edge 0 or 1 of a stream
+     - ignored like the take: no flag, no advance, a zero word at edge t + 8
+   * - ``slip`` and ``take`` at edges 2 to 469 of a stream, or after a core reset before any stream has opened (the first cycle after the reset ends included)
+     - the slip is ignored and the take is early: zero word, ``out_underrun``, the reader stays at word 0 of block 0
+   * - ``slip`` and ``take`` in the first cycle after a ring reset ends
+     - served as in any other cycle, since a ring reset alone does not reach the reader
+   * - ``slip`` and ``take`` at edge t >= 470 on word w of block b, w from 8 to 54
+     - word w + 1; word w is discarded
+   * - the same on a tail word w from 0 to 6
+     - word w + 1 with its own tail add (zero in the first block of a stream); word w and its tail add are discarded
+   * - the same on tail word 7
+     - word 8, which has no tail add; word 7 and its tail add are discarded
+   * - the same on word 55 of block b
+     - word 0 of block b + 1 with the tail of block b added
+   * - the served word is early by the take events (its block is not yet complete or is never written)
+     - the word is zero and ``out_underrun`` is set; the buffers are not read
+   * - the served word is late by the take events, or its reads meet one of the writes that are not flagged there, taken with its own block and position
+     - as for a take of that word (``out_overrun``, or no flag and unspecified data); the discarded word is not tested
+   * - a ninth net slip (k = 9)
+     - served like any other slip. The pause holds only the frame's last 8 takes, so the take in slot 47 stays on plan and reads word 0 of the next block before it is complete. It gets a zero word and ``out_underrun`` in every frame that starts with k = 9, and in the frame of the ninth slip if that slip is made in slots 0 to 47, until the hub leaves out a take
+   * - ``STATUS`` bits
+     - no new bit; a slip take sets ``out_underrun`` and ``out_overrun`` as a take of its served word does, and an ignored slip leaves them as its take alone would
 
 Ring
 ----
@@ -321,7 +366,7 @@ Where requests meet
    * - symbol into a full FIFO
      - dropped, ``in_overrun``
    * - ``slip``
-     - ignored in the base revision
+     - ignored in the base revision; in the slip revision see the slip events
    * - ring frame while the node is busy
      - dropped without a response, ``busy_drop``; the controller repeats it
    * - ring frames during resets

@@ -49,6 +49,41 @@ The model takes these readings where the interface note leaves a choice:
 
 The model's reader (``read_takes``) gives what each take of a stream does, by its edge counted from the stream's edge 0. A take at edge 0 or 1 is ignored. A take before the stream opens (after a core reset) or at edges 2 to 469 gives a zero word, sets ``out_underrun`` and leaves the reader at word 0. From edge 470 every take reads the next word, and a take whose block is not yet complete gives a zero word with ``out_underrun`` and still uses up its word. The model has no rule for a take after a stream's close and before the next stream opens, which the interface note leaves open, and the bench makes none.
 
+Slip
+----
+
+For the slip revision, ``read_takes`` also takes the edges at which ``slip`` is high and, optionally, the number of blocks that the stream writes. A slip counts only with a take at edge 470 or later. The reader then skips one word and serves the take from the next, and the early test is made on that served word. A word in a block that the stream never writes is early, with or without a slip. With no slip edges and no block count, ``read_takes`` gives what it gave before. ``first_take_edge`` gives the first edge at which the hub may take a word of a block, max(470, 462 + 64b). ``take_flags`` gives the sticky bits that one take sets, testing a slip take's served word against the write position. ``delivered_words`` turns the takes into port values, and ``lead_schedule`` makes the take and slip edges of a hub that keeps the planned schedule and moves the takes that reach the next block into the frame's pause, at most eight of them. It refuses a take left out with no slip outstanding, and with ``close`` it ends the stream with no slip outstanding and refuses a slip on the stream's last word.
+
+The slip tests use a stream of 3 data frames (11 blocks) under the default table, and the planned schedule over 12 frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Result
+   * - slip without take on 494 edges, and with 14 takes before E (edges -300 to 469)
+     - no change to any take; edges 0 and 1 ignored, the others zero words with ``out_underrun``; word 0 at E
+   * - slip at words 0 and 10 and at words 56 to 63 (tail words of block 1)
+     - word w + 1 served, then w + 2; the delivered port values are the stream's words without word w, bit for bit
+   * - slip on word 55 of block 0
+     - at edge 525 a zero word with ``out_underrun``, the reader on word 57; at edge 526 word 56 with the tail of block 0
+   * - slip into an incomplete block at one take a cycle from E
+     - served word 56 at edge 525 and word 117 at edge 586 are zero words with ``out_underrun``; word 122 is good at edge 590
+   * - one and eight slips in frame 0
+     - on plan, 12 and 96 zero words (1 and 8 a frame); with the last 1 or 8 takes of each frame at slots 56 to 56 + k - 1, every word good
+   * - nine slips in frame 0, and eight with the ninth on the last pause take of frame 2 (edge 661) or in slot 47 of frame 2
+     - one zero word in slot 47 of each of frames 1 to 11, and a take left out in frame 3 ends them after 2; a ninth at edge 661 gives the first zero at edge 709, one in slot 47 at edge 645
+   * - one slip at slot 20 of frame 0, and one at slot 10 of the last frame, in a stream of one data frame (9 blocks)
+     - 56 takes in every frame end on word 504 of block 9, zero with ``out_underrun``; ending with no slip outstanding gives 503 takes ending on word 503, all good. A slip on word 503 at edge 1038 gives a zero word with ``out_underrun``
+   * - a surplus plain take at edge 1038 in a 9-block stream
+     - word 504 of block 9 is early with ``out_underrun``, although the write formula alone would call it complete
+   * - a take left out with no slip outstanding; 49 takes left out in frame 3; the first take edge of blocks 0 and 1
+     - the schedule is refused; the take at edge 726 reads tail word 7 of block 3 and sets ``out_overrun``; edges 470 and 526
+   * - slip on tail word 7 of block 4 at edge 783, the first edge past the late limit of word 7
+     - the take alone sets ``out_overrun``; the slip take serves word 8 and sets nothing
+
+With the slip take changed to serve word w instead of w + 1, five of these tests fail, and with a slip before E moving the reader, the first one fails.
+
 Arithmetic effects
 ------------------
 
@@ -59,7 +94,7 @@ The pulse centre of a symbol drawn at index i of frame f is output sample 2i + 8
 Model test
 ----------
 
-``python3 model/test_model.py`` checks the transforms against numpy, the block convolution against a direct linear convolution, the rail bounds, the framing rules and the output stage. It prints one line per test and exits non-zero on any failure. The figures below are from its run of 2026-12-19, in which all 18 tests passed. The three tests added since, for a restart inside an open stream, the latest close and the takes before E, passed on 2026-12-20 with the figures unchanged (21 tests).
+``python3 model/test_model.py`` checks the transforms against numpy, the block convolution against a direct linear convolution, the rail bounds, the framing rules and the output stage. It prints one line per test and exits non-zero on any failure. The figures below are from its run of 2026-12-19, in which all 18 tests passed. The three tests added since, for a restart inside an open stream, the latest close and the takes before E, passed on 2026-12-20 with the figures unchanged (21 tests). The slip tests (ten since the rules were corrected) pass with the other 21 and their figures unchanged (31 tests).
 
 The transform bounds are worst cases, summed stage by stage from half an LSB per rail of rounding and the largest twiddle error. The convolution reference is 64 times the zero-stuffed symbols convolved with the quantized response (the IDFT of the table on signed time), which is the scale of the data path at unit gain (16 from the IFFT, 8 from the FFT input, one half at the output). Its SNR bound is the figure expected from the rounding noise, 3.9 LSB squared per complex output sample, less 6 dB.
 
@@ -88,4 +123,4 @@ The transform bounds are worst cases, summed stage by stage from half an LSB per
      - FFT 14,336, weighting 20,273, IFFT 15,638, overlap-add 8,823
      - 32,768, 524,288, 524,288, 1,048,576
 
-The four tables in the bounds test are the default table, the table without the delay, a table without dispersion, and one with random phases at |C[m]| = 16383. The last sets the peaks of the weighting, IFFT and overlap-add rows, and its overlap-add peak of 8,823 would clip at unit gain.
+The four tables in the bounds test are the default table, the table without the delay, a table without dispersion, and one with random phases at \|C[m]\| = 16383. The last sets the peaks of the weighting, IFFT and overlap-add rows, and its overlap-add peak of 8,823 would clip at unit gain.

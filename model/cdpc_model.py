@@ -452,6 +452,11 @@ def write_done_edge(block):
     return WRITE_DONE + FRAME_CYCLES * block
 
 
+def first_take_edge(block):
+    """First edge at which the slip revision's hub may take a word of the block."""
+    return max(FIRST_TAKE, write_done_edge(block) + 1)
+
+
 def pulse_centre_word(frame, index):
     """Stream word index (56 per frame) whose earlier sample is the pulse centre of the symbol drawn at (frame, index)."""
     return WORDS_PER_FRAME * frame + index + RESPONSE_DELAY // 2
@@ -463,7 +468,7 @@ def word_frame(word):
 
 
 # TAKES
-def read_takes(edges):
+def read_takes(edges, slips=(), blocks=None):
     """What each take does, for takes at the given edges of one stream, in order.
 
     Edges count from the stream's edge 0 and are negative before it opens (after a core
@@ -472,7 +477,13 @@ def read_takes(edges):
     stays at word 0. From edge 470 every take reads the next word and advances, as
     ("word", w) when its block is complete and ("early", w) when not, which gives a zero
     word and out_underrun.
+
+    slips holds the edges at which slip is high. A slip counts only with a take from edge
+    470 on: the reader then discards its word and the take is served from the next one, so
+    it advances by two. With blocks set, the stream writes only blocks 0 to blocks - 1, and
+    a take served from a later block is early at any edge, with or without a slip.
     """
+    slips = set(slips)
     results = []
     word = 0
     last = None
@@ -485,7 +496,74 @@ def read_takes(edges):
         elif edge < FIRST_TAKE:
             results.append(("held", None))
         else:
+            if edge in slips:
+                word += 1
             block = word // WORDS_PER_FRAME
-            results.append(("word" if edge > write_done_edge(block) else "early", word))
+            written = blocks is None or block < blocks
+            results.append(("word" if written and edge > write_done_edge(block) else "early", word))
             word += 1
     return results
+
+
+def take_flags(edge, result):
+    """Sticky flags that one read_takes result sets: out_underrun, or out_overrun by the served word."""
+    kind, word = result
+    if kind in ("held", "early"):
+        return {"out_underrun"}
+    if kind == "ignored":
+        return set()
+    block, offset = divmod(word, WORDS_PER_FRAME)
+    if edge > write_start_edge(block + 4) or (offset < 8 and edge > write_start_edge(block + 3)):
+        return {"out_overrun"}
+    return set()
+
+
+def delivered_words(results, words):
+    """Port values that the takes present 8 cycles later, zero where no word is served."""
+    zero = (0, 0, 0, 0)
+    return [words[word] if kind == "word" else zero for kind, word in results]
+
+
+def lead_schedule(frames, slip_slots, left_out=(), pause_takes=8, close=False):
+    """Take and slip edges of a hub that keeps the planned schedule and meets the rule at block entry.
+
+    slip_slots and left_out hold (frame, slot) pairs: a slip goes with the take of that slot,
+    and a left-out slot has no take. A take may be left out only to cancel a slip, so the
+    hub never runs behind the planned schedule. Takes that reach the next block are moved
+    into the frame's pause, at most pause_takes of them, and the rest stay on plan. With
+    close, the hub stops once the reader has passed the stream's last word, so the stream
+    ends with no slip outstanding.
+    """
+    slip_slots = set(slip_slots)
+    left_out = set(left_out)
+    stream_words = WORDS_PER_FRAME * frames
+    edges, slips = [], []
+    word = 0
+    lead = 0
+    for frame in range(frames):
+        takes = []
+        for slot in range(WORDS_PER_FRAME):
+            if (frame, slot) in left_out or (close and word >= stream_words):
+                lead -= 1
+                if lead < 0:
+                    raise ValueError(f"take of slot {slot} in frame {frame} left out with no slip outstanding")
+                continue
+            slip = (frame, slot) in slip_slots
+            served = word + 1 if slip else word
+            if close and served >= stream_words:
+                raise ValueError("slip on the stream's last word")
+            takes.append((slot, slip, served))
+            word = served + 1
+            lead += 1 if slip else 0
+
+        # Takes into the next block go to the pause
+        reach = sum(1 for _, _, served in takes if served >= WORDS_PER_FRAME * (frame + 1))
+        moved = min(reach, pause_takes)
+        for index, (slot, slip, _) in enumerate(takes):
+            edge = planned_take_edge(frame, slot)
+            if index >= len(takes) - moved:
+                edge = first_take_edge(frame + 1) + index - (len(takes) - moved)
+            edges.append(edge)
+            if slip:
+                slips.append(edge)
+    return edges, slips

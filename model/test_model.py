@@ -545,6 +545,260 @@ def test_coefgen_command():
     return words == expected and len(lines) == 128, f"{len(lines)} words printed, match {words == expected}"
 
 
+# SLIP REVISION
+def kinds_count(results, kind):
+    return sum(1 for result_kind, _ in results if result_kind == kind)
+
+
+def served(results):
+    return [word for kind, word in results if kind == "word"]
+
+
+def slip_words():
+    """Port words of a stream of 3 data frames and 8 closing frames, under the default table."""
+    table = coefgen.coefficients()
+    stream = random_stream(11, 3)
+    return stream, tile_output(stream, table, table)[2]
+
+
+def test_slip_ignored():
+    planned = [m.planned_take_edge(f, w) for f in range(4) for w in range(56)]
+    alone = [edge for edge in range(700) if edge not in set(planned)]
+    alone_ok = m.read_takes(planned, alone) == m.read_takes(planned)
+
+    # Slip with takes at edges 0 and 1, before the stream (a core reset) and at edges 2 to 469.
+    early = [-300, -1, 0, 1, 2, 3, 300, 461, 462, 465, 466, 467, 468, 469]
+    edges = early + planned
+    results = m.read_takes(edges, early)
+    gated_ok = (results == m.read_takes(edges) and results[early.index(0)] == ("ignored", None)
+                and results[len(early)] == ("word", 0))
+    flags = [m.take_flags(edge, result) for edge, result in zip(early, results)]
+    flags_ok = flags == [{"out_underrun"}] * 2 + [set()] * 2 + [{"out_underrun"}] * 10
+    return alone_ok and gated_ok and flags_ok, (
+        f"slip without take on {len(alone)} edges changes nothing {alone_ok}; slip with {len(early)} takes before E "
+        f"gated like the take, word 0 at E {gated_ok}; flags as for the takes alone {flags_ok}")
+
+
+def test_slip_serves_next_word():
+    stream, words = slip_words()
+    planned = [m.planned_take_edge(f, w) for f in range(stream.n_frames) for w in range(56)]
+    checks = {}
+
+    # At E on word 0, in the body of block 0, and on each tail word of block 1.
+    for skipped in [0, 10] + [56 + w for w in range(8)]:
+        frame, slot = m.word_frame(skipped)
+        edges, slips = m.lead_schedule(stream.n_frames, [(frame, slot)], [(stream.n_frames - 1, 55)])
+        results = m.read_takes(edges, slips, stream.n_frames)
+        slip_index = edges.index(slips[0])
+        expected = [k for k in range(56 * stream.n_frames) if k != skipped]
+        checks[skipped] = (results[slip_index] == ("word", skipped + 1)
+                           and results[slip_index + 1] == ("word", skipped + 2)
+                           and served(results) == expected
+                           and m.delivered_words(results, words) == [words[k] for k in expected])
+    tail_check = words[57] != m.tile_words(stream.blocks_x[1:2], stream.blocks_y[1:2],
+                                           [coefgen.coefficients()], [coefgen.coefficients()])[1]
+    passed = all(checks.values()) and tail_check
+    failed = [word for word, ok in checks.items() if not ok]
+    return passed, (f"slip at words 0, 10 and 56 to 63 delivers word w + 1, then w + 2, the stream's words less "
+                    f"word w bit for bit, failed at {failed}; word 57 carries block 0's tail {tail_check}")
+
+
+def test_slip_last_word():
+    stream, words = slip_words()
+    planned = [m.planned_take_edge(f, w) for f in range(stream.n_frames) for w in range(56)]
+
+    # On the planned schedule the slip at slot 55 (edge 525) reads word 0 of block 1 a cycle early.
+    on_plan = m.read_takes(planned, [planned[55]], stream.n_frames)
+    plan_ok = on_plan[55] == ("early", 56) and on_plan[56] == ("word", 57)
+    plan_flags = m.take_flags(planned[55], on_plan[55])
+
+    # Moved into the pause it gives word 0 of block 1 with block 0's tail added.
+    edges, slips = m.lead_schedule(stream.n_frames, [(0, 55)], [(stream.n_frames - 1, 55)])
+    moved = m.read_takes(edges, slips, stream.n_frames)
+    moved_ok = (slips == [m.write_done_edge(1) + 1] and moved[55] == ("word", 56)
+                and m.delivered_words(moved, words)[55] == words[56]
+                and served(moved) == [k for k in range(56 * stream.n_frames) if k != 55])
+    return plan_ok and moved_ok and plan_flags == {"out_underrun"}, (
+        f"slip on word 55 at edge {planned[55]} gives {on_plan[55]} and {sorted(plan_flags)}, reader on word 57 "
+        f"{plan_ok}; at edge {slips[0]} word 56 with its tail {moved_ok}")
+
+
+def test_slip_unwritten():
+    # One take a cycle from E: block 1 is complete at edge 525 and block 2 at edge 589.
+    edges = [m.FIRST_TAKE + k for k in range(130)]
+
+    # Slip on word 55 at edge 525: word 55 is complete, word 56 is not.
+    first = m.read_takes(edges, [525])
+    first_ok = first[54] == ("word", 54) and first[55] == ("early", 56) and first[56] == ("word", 57)
+
+    # Skipped and served words both in block 2 before its completion, then after it.
+    second = m.read_takes(edges, [586, 590])
+    second_ok = (second[116] == ("early", 117) and second[117] == ("early", 118)
+                 and second[120] == ("word", 122) and second[121] == ("word", 123))
+    flags = [sorted(m.take_flags(edge, result)) for edge, result in zip(edges[116:118], second[116:118])]
+    return first_ok and second_ok and flags == [["out_underrun"]] * 2, (
+        f"served word 56 at edge 525 {first[55]}, reader moves on by two {first_ok}; "
+        f"skipped and served in block 2 at edge 586 {second[116]}, at 590 {second[120]} {second_ok}; flags {flags}")
+
+
+def test_slip_block_entry():
+    frames = 12
+    planned = [m.planned_take_edge(f, w) for f in range(frames) for w in range(56)]
+    summary = []
+    passed = True
+    for count in (1, 8):
+        slots = [(0, 10 + 5 * k) for k in range(count)]
+        slip_edges = [m.planned_take_edge(0, slot) for _, slot in slots]
+
+        # Held on plan, the last take of every frame meets the next block too early.
+        on_plan = m.read_takes(planned, slip_edges)
+        early_plan = [index // 56 for index, (kind, _) in enumerate(on_plan) if kind == "early"]
+        plan_ok = early_plan == [f for f in range(frames) for _ in range(count)]
+
+        # With the takes that reach the next block moved into the pause, every word is good.
+        edges, slips = m.lead_schedule(frames, slots)
+        results = m.read_takes(edges, slips)
+        pause = [edge - m.planned_take_edge(f, 0) for f in range(frames - 1)
+                 for edge in edges[56 * f:56 * f + 56] if edge > m.write_done_edge(f + 1)]
+        skipped = {10 + 5 * k + k for k in range(count)}
+        moved_ok = (kinds_count(results, "word") == len(results) and slips == slip_edges
+                    and pause == list(range(56, 56 + count)) * (frames - 1)
+                    and served(results) == [k for k in range(56 * frames + count) if k not in skipped])
+        passed = passed and plan_ok and moved_ok
+        summary.append(f"{count} slip(s): {len(early_plan)} zero words on plan {plan_ok}, "
+                       f"last {count} take(s) of each frame at slots 56 to {55 + count} all good {moved_ok}")
+    return passed, "; ".join(summary)
+
+
+def test_slip_ninth():
+    frames = 12
+    slots = [(0, 10 + 5 * k) for k in range(9)]
+    edges, slips = m.lead_schedule(frames, slots)
+    results = m.read_takes(edges, slips)
+    early_frames = [index // 56 for index, (kind, _) in enumerate(results) if kind == "early"]
+    early_slots = [index % 56 for index, (kind, _) in enumerate(results) if kind == "early"]
+    # The ninth slip falls on slot 50 of frame 0, so frame 0 still ends with eight takes into block 1.
+    ninth_ok = early_frames == list(range(1, frames)) and set(early_slots) == {47}
+
+    # Ninth slip on the last pause take of frame 2 (edge 661), and on slot 47 of frame 2.
+    eight = slots[:8]
+    edges, slips = m.lead_schedule(frames, eight + [(2, 55)])
+    pause = m.read_takes(edges, slips)
+    pause_early = [edges[index] for index, (kind, _) in enumerate(pause) if kind == "early"]
+    ninth_edge = slips[-1]
+    pause_ok = (ninth_edge == m.first_take_edge(3) + 7 and pause_early[0] == m.planned_take_edge(3, 47)
+                and len(pause_early) == frames - 3)
+    edges, slips = m.lead_schedule(frames, eight + [(2, 47)])
+    slot47 = m.read_takes(edges, slips)
+    slot47_early = [edges[index] for index, (kind, _) in enumerate(slot47) if kind == "early"]
+    slot47_ok = slot47_early[0] == m.planned_take_edge(2, 47) and len(slot47_early) == frames - 2
+
+    # Leaving out one take in frame 3 brings the hub back to eight.
+    edges, slips = m.lead_schedule(frames, slots, [(3, 0)])
+    repaid = m.read_takes(edges, slips)
+    repaid_frames = sorted({index for index, (kind, _) in enumerate(repaid) if kind == "early"})
+    repaid_ok = len(repaid_frames) == 2 and max(repaid_frames) < 3 * 56
+    return ninth_ok and pause_ok and slot47_ok and repaid_ok, (
+        f"ninth slip in frame 0: one zero word with out_underrun in each of the {len(early_frames)} later frames at "
+        f"slot {sorted(set(early_slots))} {ninth_ok}; ninth at edge {ninth_edge}: "
+        f"first zero at {pause_early[0]} {pause_ok}; ninth in slot 47 of frame 2: first zero at {slot47_early[0]} "
+        f"{slot47_ok}; a take left out in frame 3 ends them, {len(repaid_frames)} in all {repaid_ok}")
+
+
+def test_slip_stream_close():
+    symbols_x, symbols_y = numbered_symbols(56)
+    stream = m.frame_stream(m.burst_arrivals(symbols_x, symbols_y))
+    frames = stream.n_frames
+    last_word = 56 * frames - 1
+    passed = True
+    summary = []
+
+    # One slip in frame 0, and one at take 10 of the last frame, where k is 0 when the frame starts.
+    for slot in [(0, 20), (frames - 1, 10)]:
+        edges, slips = m.lead_schedule(frames, [slot])
+        every = m.read_takes(edges, slips, frames)
+        every_ok = (every[-1] == ("early", last_word + 1) and kinds_count(every, "early") == 1
+                    and m.take_flags(edges[-1], every[-1]) == {"out_underrun"})
+
+        # Ending with k = 0 makes 56N - 1 takes, the last on the stream's last word.
+        edges, slips = m.lead_schedule(frames, [slot], close=True)
+        closed = m.read_takes(edges, slips, frames)
+        closed_ok = (closed[-1] == ("word", last_word) and kinds_count(closed, "word") == len(closed) == last_word
+                     and edges[-1] == m.planned_take_edge(frames - 1, 54))
+        passed = passed and every_ok and closed_ok
+        summary.append(f"slip at {slot}: 56 takes a frame end on {every[-1]} {every_ok}, "
+                       f"ending with k = 0 gives {len(closed)} takes ending on {closed[-1]} {closed_ok}")
+
+    # A slip on the last word, moved to the first edge after block 8's completion, serves block 9.
+    edges = [m.planned_take_edge(f, w) for f in range(frames) for w in range(55)]
+    edges += [m.planned_take_edge(f, 55) for f in range(frames - 1)]
+    edges = sorted(edges) + [m.first_take_edge(frames)]
+    on_last = m.read_takes(edges, [edges[-1]], frames)
+    last_ok = on_last[-1] == ("early", last_word + 1) and m.take_flags(edges[-1], on_last[-1]) == {"out_underrun"}
+    try:
+        m.lead_schedule(frames, [(frames - 1, 55)], close=True)
+        refused = False
+    except ValueError:
+        refused = True
+    passed = passed and last_ok and refused
+    summary.append(f"slip on word {last_word} at edge {edges[-1]} gives {on_last[-1]} {last_ok}, "
+                   f"hub refuses it {refused}")
+    return passed, f"{frames} blocks: " + "; ".join(summary)
+
+
+def test_take_past_last_block():
+    # A surplus plain take at edge 1038 reads block 9 of a 9-block stream, late enough by the formula but never written.
+    blocks = 9
+    edges = [m.planned_take_edge(f, w) for f in range(blocks) for w in range(56)] + [m.first_take_edge(blocks)]
+    results = m.read_takes(edges, (), blocks)
+    formula = m.read_takes(edges)
+    passed = (results[-1] == ("early", 56 * blocks) and formula[-1] == ("word", 56 * blocks)
+              and m.take_flags(edges[-1], results[-1]) == {"out_underrun"} and results[:-1] == formula[:-1])
+    return passed, (f"surplus take at edge {edges[-1]} gives {results[-1]} with "
+                    f"{sorted(m.take_flags(edges[-1], results[-1]))}, by the write formula alone {formula[-1]}")
+
+
+def test_slip_lead_bounds():
+    # The hub never runs behind plan.
+    try:
+        m.lead_schedule(4, [], [(1, 0)])
+        refused = False
+    except ValueError:
+        refused = True
+    edges, slips = m.lead_schedule(4, [(0, 30)], [(1, 0)])
+    cancelled = m.read_takes(edges, slips) == [("word", k) for k in range(56 * 4) if k != 30]
+
+    # With 49 takes left out in frame 3 the first take of frame 4 reads tail word 7 of block 3 too late.
+    lag = 49
+    edges = [m.planned_take_edge(f, w) for f in range(5) for w in range(56) if not (f == 3 and w >= 56 - lag)]
+    results = m.read_takes(edges)
+    first = 56 * 3 + 56 - lag
+    lag_ok = results[first] == ("word", 56 * 3 + 7) and m.take_flags(edges[first], results[first]) == {"out_overrun"}
+
+    # Rule at block entry: no word of block 0 before E.
+    entry_ok = (m.first_take_edge(0) == m.FIRST_TAKE and m.first_take_edge(1) == m.write_done_edge(1) + 1
+                and m.read_takes([m.write_done_edge(0) + 1], [m.write_done_edge(0) + 1]) == [("held", None)])
+    passed = refused and cancelled and lag_ok and entry_ok
+    return passed, (f"take left out with k = 0 refused {refused}, cancelling a slip {cancelled}; k = -{lag} sets "
+                    f"out_overrun at edge {edges[first]} {lag_ok}; first take of blocks 0 and 1 at edges "
+                    f"{m.first_take_edge(0)} and {m.first_take_edge(1)} {entry_ok}")
+
+
+def test_slip_flags():
+    # Reader one word behind plan, on tail word 7 of block 4: the take at the limit of block 7's first write.
+    limit = m.write_start_edge(4 + 3)
+    edges = [m.planned_take_edge(f, w) for f in range(4) for w in range(56)]
+    edges += [m.planned_take_edge(4, w) for w in range(7)] + [limit + 1, limit + 2]
+    plain = m.read_takes(edges)
+    slipped = m.read_takes(edges, [limit + 1])
+    plain_flags = m.take_flags(limit + 1, plain[-2])
+    slip_flags = m.take_flags(limit + 1, slipped[-2])
+    passed = (plain[-2] == ("word", 56 * 4 + 7) and plain_flags == {"out_overrun"}
+              and slipped[-2] == ("word", 56 * 4 + 8) and slip_flags == set())
+    return passed, (f"take of tail word 7 at edge {limit + 1} sets {sorted(plain_flags)}; a slip there serves "
+                    f"word 8 and sets {sorted(slip_flags) or 'nothing'}, by the served word")
+
+
 TESTS = [
     ("twiddles", test_twiddles),
     ("fft64_against_numpy", test_fft64),
@@ -563,6 +817,16 @@ TESTS = [
     ("framing_restart_while_open", test_restart_while_open),
     ("framing_latest_close", test_latest_close),
     ("takes_before_first_take_time", test_early_takes),
+    ("slip_ignored_and_gated", test_slip_ignored),
+    ("slip_serves_next_word", test_slip_serves_next_word),
+    ("slip_on_last_word", test_slip_last_word),
+    ("slip_into_unwritten_block", test_slip_unwritten),
+    ("slip_block_entry", test_slip_block_entry),
+    ("slip_ninth", test_slip_ninth),
+    ("slip_stream_close", test_slip_stream_close),
+    ("take_past_last_block", test_take_past_last_block),
+    ("slip_lead_bounds", test_slip_lead_bounds),
+    ("slip_flags_by_served_word", test_slip_flags),
     ("gain_and_table_swap", test_gain_and_swap),
     ("port_packing", test_packing),
     ("coefficient_table", test_coefficients),

@@ -8,7 +8,7 @@ ENGINE := $(BUILD)/engine
 TILE := $(BUILD)/tile
 
 .PHONY: test flow signoff checks flat-timing bumps pictures engine-cts engine-route engine-final engine-views tile-cts tile-route tile-final tile-views scan-shift fourstate engine-synth engine-floorplan engine-pdn engine-taps engine-scan engine-place engine-abstract \
-	tile-synth tile-floorplan tile-pdn tile-taps tile-scan tile-place clean-engine clean-tile FORCE
+	tile-synth tile-floorplan tile-pdn tile-taps tile-scan tile-place clean-engine clean-tile pins FORCE
 
 flow: tile-place engine-abstract
 
@@ -290,7 +290,7 @@ signoff: $(ENGINE_VERDICT) $(TILE_VERDICT) checks
 # PROJECT CHECKS
 # Each runs on the final databases and the sign-off runs' netlists and parasitics, and each has a
 # case that must fail. Under make signoff they wait for the runs that they read.
-checks: scan-shift fourstate flat-timing
+checks: scan-shift fourstate flat-timing pins
 	scripts/latency.sh
 	scripts/trace_match.sh
 	python3 scripts/vt_share.py --top cdpc_engine $(ENGINE)/6_final.v
@@ -304,6 +304,27 @@ flat-timing:
 	scripts/flat_timing.sh
 	! scripts/flat_timing.sh --work $(BUILD)/flat_timing_bad --extra-uncertainty-ps 700 > $(BUILD)/flat_timing_bad.log
 	grep -q 'FAIL, setup slack' $(BUILD)/flat_timing_bad.log
+
+# PIN ORDER
+# The integrator's pin order is generated from each level's final database and committed. A copy of
+# the engine with one pin moved inside the die and one without a shape must stop the script.
+PIN_ORDER = doc/pins/cdpc_engine.csv doc/pins/cdpc_tile.csv
+
+doc/pins/cdpc_engine.csv: $(ENGINE)/6_final.odb scripts/pin_order.tcl
+doc/pins/cdpc_tile.csv: $(TILE)/6_final.odb scripts/pin_order.tcl
+$(PIN_ORDER):
+	mkdir -p $(@D)
+	INPUT=$< OUTPUT=$@ openroad -threads 1 -no_splash -exit scripts/pin_order.tcl
+
+$(BUILD)/pin_order_bad.log: $(ENGINE)/6_final.odb scripts/pin_order.tcl tests/cases/pin_order_bad.tcl
+	INPUT=$< OUTPUT=$(BUILD)/pin_order_bad.odb openroad -threads 1 -no_splash -exit tests/cases/pin_order_bad.tcl > $@.new 2>&1
+	! INPUT=$(BUILD)/pin_order_bad.odb OUTPUT=$(BUILD)/pin_order_bad.csv openroad -threads 1 -no_splash -exit scripts/pin_order.tcl >> $@.new 2>&1
+	grep -q 'out_valid inside the die' $@.new
+	grep -q 'cfg_bank has no placed pin shape' $@.new
+	rm -f $(BUILD)/pin_order_bad.odb
+	mv $@.new $@
+
+pins: $(PIN_ORDER) $(BUILD)/pin_order_bad.log
 
 # SCAN SHIFT AND FOUR-STATE SIMULATIONS
 # Every chain is flushed in shift mode against its report. A copy with one flop bypassed must fail on

@@ -137,6 +137,9 @@ Each of these fails on a bad input kept in tests/cases/ and is run by ``make tes
    * - ``scripts/bumps.tcl``
      - writes the top's bump feed points for the IR check from the M9 straps (``make bumps``); it is a generator, and stops when a bump reaches no strap of its net
      - 51 bumps per rail on a 30 um checkerboard
+   * - ``scripts/pin_order.tcl``
+     - writes each level's pin order (edge, order, layer, position) from its final database into doc/pins/ (``make pins``); it stops when a signal pin has no shape or lies inside the die, as on ``tests/cases/pin_order_bad.tcl``
+     - engine 140 signal pins on the south edge; top 187 on the south, east and west edges (the databases of runs/08 and runs/10)
    * - ``scripts/ring_node_proof.sh``
      - the ring node against each of its two surviving mutants, unbounded (SymbiYosys, ``abc pdr``); a copy that never loads the low address byte must be found different
      - both mutants proved equal at the ports in about 13 s each, and the bad copy fails

@@ -1,0 +1,252 @@
+Cranefly-CDPC integration
+=========================
+
+Cranefly-CDPC is one subcarrier tile (cdpc_tile) of the transmitter DSP. It contains four instances of one hardened engine partition (cdpc_engine, instances ``u_eng_x0``, ``u_eng_x1``, ``u_eng_y0`` and ``u_eng_y1``) and the top logic in a strip along the south edge. The chip places 64 tiles, all of them from the same views. This note gives what the integrator needs beyond the port behaviour, which the interface note specifies. Figures name the run record in runs/ that they come from.
+
+Hand-off views
+--------------
+
+Every file is built by make from a clean checkout: ``make engine-final tile-final`` writes the databases and GDS, and ``make engine-views tile-views`` the views. Build paths are given relative to the checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - cdpc_engine
+     - cdpc_tile
+   * - database and GDS
+     - ``build/engine/6_final.odb``, ``.gds``
+     - ``build/tile/6_final.odb``, ``.gds``
+   * - abstract
+     - ``cdpc_engine.lef``
+     - ``cdpc_tile.lef``
+   * - Liberty
+     - slow, typical and fast
+     - slow and fast
+   * - netlist, SDC, SPEF (slow)
+     - from the final database
+     - from the final database
+   * - pin order
+     - ``doc/pins/cdpc_engine.csv``
+     - ``doc/pins/cdpc_tile.csv``
+
+The slip revision of the top is built to ``build/tile_eco`` (see below). The engine is the same in both revisions.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source port
+     - Period (func)
+     - Period (shift)
+     - Domain
+   * - clk
+     - ``clk``
+     - 1.0 ns (1.0 GHz)
+     - 10 ns
+     - engines, data path, read sequencer, output buffers, configuration
+   * - ring_clk
+     - ``ring_clk``
+     - 8.0 ns (125 MHz)
+     - 10 ns
+     - ring node and its side of the configuration handshake
+
+The two clocks are asynchronous to each other, and the tile has no other clock source. Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode, with 5% OCV, signed off at SS (0.63 V, 100 C) and FF.
+
+``clk`` enters in the middle of the south edge beside ``take``, and ``ring_clk`` is the southernmost pin of the west edge. Inside the top, each engine's clock pin has a BUFx12 of its own. On the top of runs/10 the four engine clock pins see edges of 11.4 to 12.1 ps at FF and arrive between 136.0 and 143.5 ps. The top's registers see a mean insertion delay of 448.1 ps at SS with a spread of 54.6 ps, and the engines' registers 459.8 ps, a spread of 70.8 ps across the levels (runs/10).
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asynchronous to assert. Each is released through a two-stage synchronizer (reset_sync) in its own domain, so the third rising edge after the pin rises is the first at which the ports sample. Flops behind the synchronizers take the reset synchronously, because no ASAP7 scan flop has an asynchronous reset, so the clock must run while a reset is applied. Inside the tile each reset pin is bounded to one core period and has no hold check.
+
+At power-up we apply both resets with both clocks running. The testbench holds them for 24 core cycles, releases ``ring_rst_n`` and then ``rst_n``. Either order is allowed, because each reset alone is specified in the interface note. After the core reset the ring controller loads a coefficient table into the shadow, swaps it in through ``TABLE`` and writes the gains where they differ from unity. The hub starts a stream only after 512 idle cycles counted from the end of the core reset.
+
+- A core reset alone returns configuration to unity gains and table 0 and sets ``core_reset`` in ``STATUS``. Coefficient memories keep their contents.
+- A ring reset alone leaves configuration and traffic untouched.
+- In test mode (``test_mode`` = 1) the synchronizers pass the reset pins straight through.
+
+Port budgets
+------------
+
+Every tile port is registered next to its pin. A budget is the part of the period left outside the tile, and it counts from the mean clock arrival at the tile's port registers, not from the edge at the ``clk`` pin. The tile's own insertion delay (448.1 ps at SS, runs/10) is therefore not part of the budget, and the chip's clock tree must deliver the edge to the tile so that its port registers and the hub's registers are balanced. The chip is timed with the tile's Liberty views, whose arcs are far inside these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the tile (func)
+   * - ``sym_valid``, ``sym_x``, ``sym_y``
+     - clk
+     - input delay 450 ps
+   * - ``take``, ``slip``
+     - clk
+     - input delay 400 ps
+   * - ``smp_x0``, ``smp_x1``, ``smp_y0``, ``smp_y1``
+     - clk
+     - output delay 450 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ring_clk
+     - input and output delay 3.2 ns
+   * - ``scan_in[0:18]``, ``scan_out[0:18]``, ``scan_en``, ``test_mode``
+     - clk
+     - 400 ps (40% of the period)
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ring_clk
+     - 3.2 ns (40% of the period)
+   * - the same ports in shift
+     - their own
+     - 40% of the 10 ns shift period
+
+The engine's ports are internal to the tile. Each is registered inside the engine and at the top, and the period is split evenly, 500 ps on each side of the boundary for inputs and outputs, counted the same way.
+
+Pins
+----
+
+Every pin is on one die edge, except the supply pins, which are straps on the top layer of each level. The pins are set by each level's floorplan and stay frozen through the slip ECO. The generated files list every pin shape with its edge, its order along the edge, its layer, its centre and its size in um. The order counts from 1, west to east on the north and south edges and on the top layer, south to north on the east and west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - North
+     - East
+     - South
+     - West
+     - Top layer
+   * - cdpc_engine
+     - 0
+     - 0
+     - 140 (M5)
+     - 0
+     - 25 VDD and 25 VSS straps (M5)
+   * - cdpc_tile
+     - 0
+     - 9 (M4)
+     - 165 (M5)
+     - 13 (M4)
+     - 100 VDD and 101 VSS straps (M9)
+
+The engine's inputs lie toward the west and its outputs toward the east, with its scan pins at both ends. In the tile the sample pins are interleaved bit by bit in the hub's order (``smp_x0``, ``smp_y0``, ``smp_x1``, ``smp_y1`` for each bit) in the middle of the south edge, with ``take``, ``slip``, ``clk`` and ``rst_n`` among them and the symbol pins on both sides. Each engine's scan ports lie on the south edge below that engine. The ring enters at the west edge with ``ring_clk``, ``ring_rst_n`` and chain 19, and leaves at the east edge toward the next tile.
+
+The files are written from the final databases by ``scripts/pin_order.tcl``::
+
+    INPUT=build/engine/6_final.odb OUTPUT=doc/pins/cdpc_engine.csv \
+        openroad -threads 1 -no_splash -exit scripts/pin_order.tcl
+
+The script reads the database only. It stops without writing if a signal pin has no placed shape or lies inside the die, and ``tests/cases/pin_order_bad.tcl`` makes such a database from a copy.
+
+Power grid and bumps
+--------------------
+
+The engine's grid has M1 rails and M2, M3 and M5 straps, with its supply pins on M5. The top adds M6 straps that land on the engines' M5 pins and an M7 to M9 mesh. The chip feeds the tile from micro-bumps on a 30 um checkerboard centred on the die, six rows of 17, which gives 51 bumps per rail, 42 um apart. The first row lies over the buffer bank, the tile's hot spot. ``signoff/cdpc_tile.bumps.toml`` holds their feed points, one every 2 um along each M9 strap under a bump's 16 um pad. It is generated from the top's grid by ``make bumps``, and the IR figures below assume exactly these bumps.
+
+The specification's static IR limit of 3% per rail is shared between the levels, because their drops add: 0.5% to the engine and 2.5% to the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - cdpc_engine
+     - 0.39%
+     - 0.37%
+     - 0.5%
+     - runs/08
+   * - cdpc_tile
+     - 1.66%
+     - 2.15%
+     - 2.5%
+     - runs/10, sign-off power and IR checks
+   * - sum, a bound
+     - 2.05%
+     - 2.52%
+     - 3%
+     -
+
+The engine draws 61.6 mW at TT on the sustained workload (runs/08), and the tile 323.0 mW, of which 306.5 mW are the engines and the buffer macros (runs/10). All power and IR figures are estimates (see Known limits).
+
+Engine views in the top
+-----------------------
+
+The top is built and signed off on the routed engine's views, and the integrator gets the same views. Each corner's Liberty view and SPEF is written in a session with that corner alone, so that no other corner leaks into the arcs. The views are written without the SDC's port driver and output load, which the timing model would otherwise add into every arc on top of the load that the parent gives.
+
+The timing model gives each output one clock-to-output arc, from the latest arrival, and the parent uses it for hold as well. The fast view's arcs are therefore moved to each output's earliest arrival, since hold binds at FF and setup there has over 350 ps to spare. The slow view keeps the latest arrival, so hold at SS on paths out of the engines rests on flat timing. Flat timing on runs/10 gives hold of +17.2 ps at SS and +1.9 ps at FF, where the top's own analysis, before the fast view's change, read +21.0 ps on the same path.
+
+Every input pin of a view carries a transition limit: 60 ps on the clock pin, as sign-off allows at a register's clock pin, and 320 ps on each data pin, the kit's limit for the cells that it drives. The engine's arcs hold only for edges within these limits. The tile's own views are written in the same way.
+
+Scan and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Registers
+   * - 0 to 15
+     - clk
+     - engines, four chains each, ``u_eng_x0`` first
+   * - 16 to 18
+     - clk
+     - top
+   * - 19
+     - ring_clk
+     - ring node and its side of the handshake
+
+The top of runs/10 has 33,690 flops on 20 chains, the longest 1,926. No chain mixes clocks. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. ``scan_en`` is also the test enable of every clock gate, and ``test_mode`` passes both resets around their synchronizers. In func both must be held at 0.
+
+The scan flops are SDFH cells, which have only an inverted output, so every flop inverts the shifted data and a chain of odd length inverts end to end. The ``inverts`` column of each level's scan chain report (``build/<level>/reports/scan_chains.rpt``) says which chains do, and the test patterns must follow it. The first stages of the three synchronizers between the domains are left out of the chains.
+
+Revisions
+---------
+
+Both revisions ship. They have the same ports, pins, outline, engines and clock tree, and the same E, take latency, take schedule and symbol-to-sample latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Slip
+   * - ``slip``
+     - present and not read
+     - read with ``take`` by the read sequencer
+   * - database
+     - ``build/tile/6_final.odb``
+     - ``build/tile_eco/6_final.odb``
+   * - sign-off configuration
+     - ``signoff/cdpc_tile.toml``
+     - ``signoff/cdpc_tile-eco.toml``
+   * - change
+     - none
+     - two flops (``u_seq/slip_q``, ``u_seq/slipped``) and the new next-state gates of the sequencer loop
+
+In the base revision ``slip`` reaches no cell, so the hub may drive it or tie it low, and a take with ``slip`` high is an ordinary take. In the slip revision, a take with ``slip`` high discards one word and its tail add and serves the next. The hub must then keep the three rules of the interface note (section "Slip revision"):
+
+- between 0 and 8 net slips outstanding at every edge
+- no take served from block b before edge max(470, 462 + 64b), so the takes that reach the next block move into the frame's pause
+- every stream ending with no slip outstanding
+
+Replaying the ECO
+-----------------
+
+The slip revision is an ECO on the routed base top, and the frozen RTL and scripts stay as they are, so make still rebuilds the base. ``make tile-eco`` applies the patches in eco/ to a copy of the RTL, synthesizes the copy, derives the changed next-state cones of the sequencer's registers from the two netlists and runs the ECO script on ``build/tile/6_final.odb``. The new cells go on free sites next to the sequencer's registers and only they are legalized. The new flops take the clock leaf of the nearest sequencer register and join that register's scan chain right after it, so the chain grows by two flops and keeps its inversion. Only the touched nets are routed again. The sign-off configuration's frozen table holds the ports, pins, pin order, outline, clock tree and placement to the base, and its goal caps the cells added or moved at 300. The slip revision's figures are not yet in a run record.
+
+Known limits
+------------
+
+- The SRAM macros (fakeram7_128x64, fakeregfile_128x64, fakeregfile_64x64) have typical-only Liberty views, which the constraints derate twice as hard as the cells (0.90 and 1.10). Their power is the specification's 2 mW each, so every power and IR figure above is an estimate.
+- The macros have no layout in the kit, so they are empty in both levels' GDS, and the chip's own macro layouts must be merged in.
+- Hold at SS on the engines' outputs rests on flat timing, and the flat hold margin at FF is +1.9 ps (runs/10).
+- In shift, the timer passes no edge through a clock gate whose enable is held, so the engines' gated registers are not timed there (476 of 30,812 in flat timing, runs/10).
+- The sign-off DRC run covers 191 of the top's 954 windows, and markers in the 19 rules that stock blocks also break are not judged (runs/10).
+- The clean rebuild from an empty build ran once, at the design of runs/08 and runs/09 (runs/11). Later changes were built incrementally.
+- The design is not signed off. The README gives the state of each level.

@@ -46,6 +46,41 @@ Bench runs
 
 Sign-off allows twelve runs, so ``engine_direct`` runs after ``ring`` (``+test=ring,engine_direct``) and the last five run as two: ``+test=restart_edge,ring_busy,ring_reset_pending`` and ``+test=restart_early,early_takes``. The bench runs the tests of a list one after the other, each from a fresh reset of both domains, and prints ``TEST PASS`` or ``TEST FAIL`` for each.
 
+Slip revision runs
+------------------
+
+The slip revision's bench is the base bench with ``eco/cdpc_tb.patch`` applied: ``slip`` is driven from each run's ``NAME_slip.hex`` on take and non-take edges, the base run ``takes`` keeps slip low on its take edges, and a take served from a block that the stream never writes is judged early. The vectors come from ``tests/cases/gen_slip_cases.py``, which checks every planned outcome against the model. Every slip stream has ten data frames (18 blocks) so that a word served one off shows in the data. Each run compares every word with the model and reads and clears ``STATUS`` after each stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``sl_word55``
+     - earliest schedule, a slip on word 55 held into the pause (word 0 of the next block with the tail added) and one taken at once (zero word, ``out_underrun``, the word lost)
+   * - ``sl_low_words``
+     - slips on words 0 to 7 of successive blocks on the earliest schedule, each served word with its own tail add, none on word 8 (DR-8)
+   * - ``sl_before_e``
+     - slips with takes at edges 0, 1 and 2 to 469 (ignored, gated like the take), slip without take at 470
+   * - ``sl_no_take``
+     - slip high on every edge without a take, and one served slip in a second stream
+   * - ``sl_word10_plan``
+     - one slip at word 10 on the planned schedule, the last take of every frame moved into the pause, the stream ending with k = 0 (ECO-1)
+   * - ``sl_eight``, ``sl_ninth``
+     - eight net slips with the last eight takes of each frame in the pause, and a ninth made three ways, whose zero words in slot 47 stop once a take is left out
+   * - ``sl_boundary``
+     - a slip across a block boundary with the served word's block complete, and the same taken one edge early in a second stream
+   * - ``sl_stream_start``
+     - a slip with the first take of a stream, and again in the next stream (tail cleared at the restart)
+   * - ``sl_core_reset``, ``sl_ring_reset``
+     - slips in mid-traffic around each reset alone, and slip with take in the first cycle after each reset ends (ECO-2)
+   * - ``sl_close``
+     - one slip then the stream's close, with the last frame short by one take, with 56 takes (the surplus take is early, ECO-3), a slip in the last frame and a slip on the stream's last word
+   * - ``sl_late``
+     - a lagging hub on tail word 7: a plain take sets ``out_overrun`` and a slip take, tested on the served word 8, sets nothing
+
+Each of the 13 runs fails on the base RTL, which ignores slip, and passes on the slip revision's RTL, with every base run passing on both (``signoff run --only bench`` on copies of the tree with the patches applied). The slip revision's configuration runs them as four more plusarg lists, so the base runs are grouped more tightly there to stay within twelve lists. A slip in a closing frame shows only in flags and word counts, since those words are zero, and only one phase of ``ring_clk`` is tried around the ring reset.
+
 Coverage and mutants
 --------------------
 

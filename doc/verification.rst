@@ -81,6 +81,11 @@ The slip revision's bench is the base bench with ``eco/cdpc_tb.patch`` applied: 
 
 Each of the 13 runs fails on the base RTL, which ignores slip, and passes on the slip revision's RTL, with every base run passing on both (``signoff run --only bench`` on copies of the tree with the patches applied). The slip revision's configuration runs them as four more plusarg lists, so the base runs are grouped more tightly there to stay within twelve lists. A slip in a closing frame shows only in flags and word counts, since those words are zero, and only one phase of ``ring_clk`` is tried around the ring reset.
 
+Two differences between the specification, the model and the RTL were found while the slip RTL was written, with directed simulations of the sequencer alone against the model. Neither is covered by a bench run yet, and both stay open:
+
+- A take at edge 0 or 1 of a stream that restarts before the hub has taken the previous stream to its last written block gives that block's data, in the base RTL as in the slip RTL, where the interface note gives a zero word. The base runs take every stream to its end before a restart, so none of them reaches this.
+- The model's ``take_flags`` sets ``out_overrun`` for a late take of a block that the stream never writes, and the RTL does not.
+
 Coverage and mutants
 --------------------
 

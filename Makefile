@@ -273,15 +273,17 @@ TILE_HANDOFF = $(TILE)/views/cdpc_tile.lef $(TILE)/views/cdpc_tile_slow.lib $(TI
 # folder, so that the top is judged even when the engine fails, and the project's own checks follow,
 # those that read no sign-off run beside the top's. Run it as make -j 3 signoff: each job pins its own
 # thread count, and three jobs keep the machine's 15 cores busy without oversubscribing them.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs, after a change that moves their main
+# figures; without it each run's record check holds the figures to that file.
 ENGINE_VERDICT = $(BUILD)/signoff/cdpc_engine.status
 TILE_VERDICT = $(BUILD)/signoff/cdpc_tile.status
 
 $(ENGINE_VERDICT): $(ENGINE)/6_final.gds $(ENGINE)/1_synth.v $(ENGINE_HANDOFF) signoff/cdpc_engine.toml
 	mkdir -p $(@D)
-	signoff run signoff/cdpc_engine.toml -j 6; echo $$? > $@
+	signoff run signoff/cdpc_engine.toml -j 6 $(SIGNOFF_FLAGS); echo $$? > $@
 
 $(TILE_VERDICT): $(ENGINE_VERDICT) $(TILE)/6_final.gds $(TILE)/1_synth.v $(TILE_HANDOFF) signoff/cdpc_tile.toml
-	signoff run signoff/cdpc_tile.toml -j 10; echo $$? > $@
+	signoff run signoff/cdpc_tile.toml -j 10 $(SIGNOFF_FLAGS); echo $$? > $@
 
 signoff: $(ENGINE_VERDICT) $(TILE_VERDICT) checks
 	@echo "signoff: cdpc_engine exit $$(cat $(ENGINE_VERDICT)), cdpc_tile exit $$(cat $(TILE_VERDICT)), project checks passed"

@@ -8,7 +8,7 @@ ENGINE := $(BUILD)/engine
 TILE := $(BUILD)/tile
 
 .PHONY: test flow signoff checks flat-timing bumps pictures engine-cts engine-route engine-final engine-views tile-cts tile-route tile-final tile-views scan-shift fourstate engine-synth engine-floorplan engine-pdn engine-taps engine-scan engine-place engine-abstract \
-	tile-synth tile-floorplan tile-pdn tile-taps tile-scan tile-place clean-engine clean-tile pins FORCE
+	tile-synth tile-floorplan tile-pdn tile-taps tile-scan tile-place clean-engine clean-tile pins tile-eco eco-tree FORCE
 
 flow: tile-place engine-abstract
 
@@ -288,6 +288,72 @@ $(TILE_VERDICT): $(ENGINE_VERDICT) $(TILE)/6_final.gds $(TILE)/1_synth.v $(TILE_
 signoff: $(ENGINE_VERDICT) $(TILE_VERDICT) checks
 	@echo "signoff: cdpc_engine exit $$(cat $(ENGINE_VERDICT)), cdpc_tile exit $$(cat $(TILE_VERDICT)), project checks passed"
 	test "$$(cat $(ENGINE_VERDICT))" = 0 -a "$$(cat $(TILE_VERDICT))" = 0
+
+# SLIP REVISION (ECO)
+# The slip revision is built from the base's final top. The patches in eco/ are applied to a copy of
+# rtl/ and tb/, the copy's top is synthesized as the base's was, and the changed registers' fan-in
+# cones are copied into the routed database, which is then routed incrementally, filled and streamed.
+ECO ?= $(BUILD)/tile_eco
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_START ?= $(TILE)/6_final.odb
+ECO_START_SYNTH ?= $(TILE)/synth.v
+ECO_START_CHAINS ?= $(TILE)/reports/scan_chains.rpt
+ECO_START_SPEF ?= $(BUILD)/signoff/cdpc_tile/parasitics
+ECO_ENGINE_GDS ?= $(ENGINE)/6_final.gds
+ECO_RTL = $(shell python3 flow/rtl_files.py cdpc_tile $(ECO)/tree/rtl)
+
+$(ECO)/tree.stamp: $(ECO_PATCHES) $(TILE_RTL) designs/cdpc_tile.json eco/design_json.py
+	rm -rf $(ECO)/tree && mkdir -p $(ECO)/tree
+	cp -r rtl tb $(ECO)/tree/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO)/tree < $$patch || exit 1; done
+	python3 eco/design_json.py designs/cdpc_tile.json $(ECO)/tree $(ECO)/cdpc_tile-eco.json
+	touch $@
+
+$(ECO)/synth.v: $(ECO)/tree.stamp flow/tile/config.mk
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/tile/config.mk WORK_HOME=$(abspath $(ECO))/orfs \
+		RTL_FILES="$(abspath $(ECO_RTL))" NUM_CORES=4 clean_synth
+	$(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/tile/config.mk WORK_HOME=$(abspath $(ECO))/orfs \
+		RTL_FILES="$(abspath $(ECO_RTL))" NUM_CORES=4 $(abspath $(ECO))/$(call ORFS_NETLIST,cdpc_tile)
+	cp $(ECO)/$(call ORFS_NETLIST,cdpc_tile) $@
+
+$(ECO)/1_synth.v: $(ECO)/synth.v
+	cp $< $@
+
+# The edits: fan-in cones of the sequencer's changed registers, from the new netlist.
+$(ECO)/cones.tcl: $(ECO)/synth.v $(ECO_START_SYNTH) eco/cones.py
+	python3 eco/cones.py --module read_sequencer --instance u_seq --start $(ECO_START_SYNTH) \
+		--new $(ECO)/synth.v --liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*" --output $@ \
+		> $(ECO)/cones.log
+
+$(ECO)/route.odb: $(ECO_START) $(ECO)/cones.tcl eco/slip.tcl flow/figures.tcl
+	$(call run_stage,eco/slip.tcl,$(TILE_ENV) EDITS=$(ECO)/cones.tcl START_SPEF=$(ECO_START_SPEF) \
+		START_CHAINS=$(ECO_START_CHAINS) CHAIN_REPORT=$(ECO)/reports/scan_chains.rpt ROUTE_THREADS=8,8)
+
+$(ECO)/6_final.odb: $(ECO)/route.odb flow/finish.tcl flow/swap.tcl flow/figures.tcl
+	$(call run_stage,flow/finish.tcl,$(TILE_ENV),4)
+	$(call run_swaps)
+	python3 scripts/vt_share.py $(@:.odb=.v)
+
+$(ECO)/6_final.gds: $(ECO)/6_final.odb $(ECO_ENGINE_GDS)
+	$(call run_gds,cdpc_tile,$(TILE_LEFS),$(ECO_ENGINE_GDS))
+
+# Loop slack of the sequencer at SS, before and after, each from its final stage's own extraction.
+$(ECO)/reports/loop.rpt: $(ECO)/6_final.odb eco/loop.tcl
+	INPUT=$(ECO_START) SPEF=$(ECO_START:.odb=.spef) LABEL=base $(STAGE_ENV) $(TILE_ENV) CORNERS=slow \
+		openroad -threads 4 -no_splash -exit eco/loop.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	INPUT=$< SPEF=$(<:.odb=.spef) LABEL=slip $(STAGE_ENV) $(TILE_ENV) CORNERS=slow \
+		openroad -threads 4 -no_splash -exit eco/loop.tcl >> $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+eco-tree: $(ECO)/tree.stamp
+
+tile-eco: $(ECO)/6_final.odb $(ECO)/6_final.gds $(ECO)/1_synth.v $(ECO)/reports/loop.rpt
+
+# Sign-off of the slip revision, after the base's.
+ECO_VERDICT = $(BUILD)/signoff/cdpc_tile-eco.status
+
+$(ECO_VERDICT): $(TILE_VERDICT) $(ECO)/6_final.gds $(ECO)/synth.v signoff/cdpc_tile-eco.toml
+	signoff run signoff/cdpc_tile-eco.toml -D eco=$(ECO) -j 10; echo $$? > $@
 
 # PROJECT CHECKS
 # Each runs on the final databases and the sign-off runs' netlists and parasitics, and each has a

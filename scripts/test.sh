@@ -85,6 +85,12 @@ function_run() {
   run_signoff "signoff/cdpc_$level.toml" -j 4 --only "$function_checks" --out "$out/${level}_function"
 }
 
+# The slip revision's bench runs on a copy of the tree with the patches of eco/ applied.
+slip_function_run() {
+  make --no-print-directory eco-tree || return 1
+  run_signoff signoff/cdpc_tile-eco.toml -j 4 --only lock,design,bench --out "$out/slip_function"
+}
+
 # FLOW SETTINGS
 # The checks on a database run with the same settings as the flow's stages, taken from the Makefile.
 flow_env() {
@@ -146,7 +152,7 @@ early() {
 }
 
 export out engine_db function_checks
-export -f judge_signoff run_signoff function_run flow_env openroad_with_flow flow_gate floorplan floorplan_bad latency_bad early
+export -f judge_signoff run_signoff function_run slip_function_run flow_env openroad_with_flow flow_gate floorplan floorplan_bad latency_bad early
 
 # STEPS
 # Two lanes run side by side: the engine's flow on 8 threads, and the checks of the RTL on 4. The
@@ -166,6 +172,7 @@ rtl_lane() {
   run_step ring_proof 900 "" scripts/ring_node_proof.sh
   run_step tile_function 3600 "" function_run tile
   run_step engine_function 3600 "" function_run engine
+  run_step slip_function 3600 "" slip_function_run
   run_step trace_match 1800 "" scripts/trace_match.sh
   run_step latency 900 trace_match scripts/latency.sh
   run_step latency_bad 300 latency latency_bad
@@ -184,7 +191,7 @@ run_step tile_early 1800 tile_synth,engine_abstract early tile build/tile/synth.
 passed=0
 failed=0
 echo
-for name in model lock ring_proof tile_function engine_function trace_match latency latency_bad fourstate tile_synth \
+for name in model lock ring_proof tile_function engine_function slip_function trace_match latency latency_bad fourstate tile_synth \
   engine_flow engine_abstract flow_gate engine_early floorplan floorplan_bad tile_early; do
   if [ -f "$out/results/$name" ]; then
     read -r result seconds < "$out/results/$name"

@@ -100,10 +100,11 @@ TILE_ENV += TOP_LAYER=M7
 # of hold and 20 pins over the slew limit once extracted, and four ring registers far from their clock
 # leaf saw 77 ps at the typical corner (runs/06). With a slew margin of 20%, six BUFx2 drivers of
 # configuration data that cross two engines still came out up to 12% over the limit (runs/08).
-# The hold loss fell on the input ports' paths, which the routing stage's port step repairs to 25 ps,
-# and was a few ps elsewhere. A hold margin of 25 ps everywhere put a buffer on four of five scan
-# hops (3,503 at the tree, runs/10); 10 ps left 904 (runs/12).
-TILE_ENV += SETUP_MARGIN=40 HOLD_MARGIN=10 SLEW_MARGIN=30 CLOCK_PIN_SLEW=65
+# The hold margin of 25 ps puts a buffer on four of five scan hops (3,503 at the tree, runs/10). A
+# margin of 10 ps left 904 at the tree, but the routing stage's setup repair after its second global
+# route then took 23 ps of hold back, and the top ended 29.3 ps short at FF (runs/12), so 25 stays
+# until the routing stage repairs hold after its last setup repair.
+TILE_ENV += SETUP_MARGIN=40 HOLD_MARGIN=25 SLEW_MARGIN=30 CLOCK_PIN_SLEW=65
 
 $(ENGINE)/floorplan.odb: $(ENGINE)/synth.v flow/engine/floorplan.tcl flow/open.tcl
 	$(call run_stage,flow/engine/floorplan.tcl,$(ENGINE_ENV),8)

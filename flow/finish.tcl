@@ -62,28 +62,37 @@ proc rvt_twin {inst} {
   }
   return $twin
 }
+proc endpoint_path {name} {
+  set endpoint [get_pins -quiet $name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports $name]
+  }
+  return [find_timing_paths -path_delay min -to $endpoint]
+}
 set swaps {}
 for {set round 0} {$round < 4} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1]
   if {![llength $paths]} break
-  foreach path $paths {
-    set endpoint [get_property $path endpoint]
+  # A swap invalidates the paths and pins found before it (OpenSTA aborts on a stale path), so each
+  # endpoint is found again by name.
+  set endpoints [lmap path $paths {get_full_name [get_property $path endpoint]}]
+  foreach endpoint $endpoints {
     set cells {}
-    foreach point [lreverse [get_property $path points]] {
+    foreach point [lreverse [get_property [endpoint_path $endpoint] points]] {
       set inst [get_cells -quiet -of_objects [get_property $point pin]]
       if {$inst ne "" && [lsearch -exact $cells [get_full_name $inst]] < 0} {
         lappend cells [get_full_name $inst]
       }
     }
     foreach name $cells {
-      set slack [get_property [find_timing_paths -path_delay min -to $endpoint] slack]
+      set slack [get_property [endpoint_path $endpoint] slack]
       if {$slack >= 2.0} break
       set inst [get_cells $name]
       set twin [rvt_twin $inst]
       if {$twin eq ""} continue
       set master [get_property $inst ref_name]
       replace_cell $inst $twin
-      set after [get_property [find_timing_paths -path_delay min -to $endpoint] slack]
+      set after [get_property [endpoint_path $endpoint] slack]
       if {[sta::worst_slack_cmd max] < 0 || $after <= $slack} {
         replace_cell $inst $master
       } else {

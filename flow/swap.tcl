@@ -8,7 +8,11 @@ set count 0
 foreach line [split [string trim [read $file]] \n] {
   if {$line eq ""} continue
   lassign $line name twin
+  # The database keeps a bus bit's brackets escaped in instance names, and OpenSTA's names do not.
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
   set master [[ord::get_db] findMaster $twin]
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "no instance $name or master $twin"

@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work, by working co
      - With the first take at block completion, one slip lets the reader into a block 9 cycles before it is written.
      - serious
      - E lies 8 cycles after the first take on time, and on the planned schedule those cycles are each frame's pause, not a lead in every slot. The early-take test compares each take's served word with the write position. The hub keeps 0 to 8 net slips outstanding and takes a word of block b only from edge max(470, 462 + 64b) on, so takes that reach the next block go into the pause.
-     - bench run ``takes`` (early-take test in the base revision); slip bench runs ``sl_word55`` and ``sl_low_words`` (to be run)
+     - bench run ``takes`` (early-take test in the base revision); slip bench runs ``sl_word55`` and ``sl_low_words`` (passes on the slip RTL, runs/13)
    * - DR-9
      - With configuration mirrored in the ring domain, a ring reset alone and a later core reset disagreed on the configuration.
      - moderate
@@ -106,77 +106,82 @@ The plan was reviewed against the requirements before design work, by working co
      - A slip at edge 480 leaves the reader one word ahead, so the planned take at edge 525 reads word 0 of block 1 at the edge at which that block completes. It gets a zero word and ``out_underrun``, in every frame.
      - serious
      - A take whose served word lies in block b is sampled at edge max(470, 462 + 64b) or later, so a hub with k net slips outstanding moves the takes that reach the next block into the frame's pause. E and the latencies are unchanged.
-     - slip bench runs ``sl_word10_plan`` and ``sl_eight`` (to be run); model test ``slip_block_entry``
+     - slip bench runs ``sl_word10_plan`` and ``sl_eight`` (passes on the slip RTL, runs/13); model test ``slip_block_entry``
    * - ECO-2
      - The requirements advance the reader on slip and take together, while a take before E leaves the reader where it is.
      - moderate
      - A slip with a take before edge 470, or before a stream has opened after a core reset, is ignored with its take.
-     - slip bench run ``sl_before_e`` (take and slip at edge 465, word 0 at edge 470) (to be run); model test ``slip_ignored_and_gated``
+     - slip bench run ``sl_before_e`` (take and slip at edge 465, word 0 at edge 470) (passes on the slip RTL, runs/13); model test ``slip_ignored_and_gated``
    * - ECO-3
      - A hub that slipped once and takes 56 words in every frame reads a block that is never written at the end of the stream.
      - moderate
      - The stream ends with no slip outstanding (56N - s takes for s slips), and a take of a block that is never written gives a zero word with ``out_underrun``.
-     - slip bench run ``sl_close`` (to be run); model test ``slip_stream_close``
+     - slip bench run ``sl_close`` (passes on the slip RTL, runs/13); model test ``slip_stream_close``
    * - ECO-4
      - Which word a slip take delivers was not settled.
      - moderate
      - The take is served from word w + 1 with its own tail add, and word w is discarded with its tail add.
-     - slip bench runs ``sl_low_words`` and ``sl_word55`` (to be run); model test ``slip_serves_next_word``
+     - slip bench runs ``sl_low_words`` and ``sl_word55`` (passes on the slip RTL, runs/13); model test ``slip_serves_next_word``
+   * - ECO-5
+     - The sequencer loop's own slack was in no run record, while one SLVT AO21 at SS (about 25 ps) exceeds the top's +16.4 ps.
+     - moderate
+     - The slip term is a leg of the loop's existing last mux, selected by registered slip and take, and the +2 step is computed beside the +1 step from registered state. The top's worst path is in the gain multiplier, and the loop has +464.8 ps at SS on the top of runs/10.
+     - the ECO stage's loop report before the ECO (runs/13); after the ECO, not yet run
    * - SR-1
      - The last-frame rule did not say when k is counted. After one slip at take 10 of the last frame of a 9-block stream, a hub that counts k at the frame's start makes 56 takes, and the last (edge 1038) is served from block 9, which is never written.
      - moderate
      - The stream ends with k = 0, so the hub makes 56N - s takes and never slips the stream's last word.
-     - slip bench run ``sl_close`` (to be run); model test ``slip_stream_close``
+     - slip bench run ``sl_close`` (passes on the slip RTL, runs/13); model test ``slip_stream_close``
    * - SR-2
      - k had no lower bound. A hub that leaves out 47 takes in frame 3 reads tail word 7 of block 3 at edge 716 while block 6's first writes land, without a flag, and at k = -49 sets ``out_overrun``.
      - moderate
      - 0 <= k <= 8, so a take may be left out only to cancel a slip.
-     - slip bench run ``sl_word10_plan`` (to be run); model test ``slip_lead_bounds``
+     - slip bench run ``sl_word10_plan`` (passes on the slip RTL, runs/13); model test ``slip_lead_bounds``
    * - SR-3
      - Base sentences said that every take advances the reader by one word and that the hub takes 56 words in every frame, which the slip revision contradicts.
      - moderate
      - Both sentences are qualified for the slip revision. The base behaviour is unchanged.
-     - bench run ``workload`` (golden trace); slip bench run ``sl_word10_plan`` (to be run)
+     - bench run ``workload`` (golden trace); slip bench run ``sl_word10_plan`` (passes on the slip RTL, runs/13)
    * - SR-4
      - The write-completion formula ran past the stream. A surplus take at edge 1038 reads block 9 of a 9-block stream, complete by the formula but never written.
      - moderate
      - The formula holds for blocks 0 to N - 1, and a take of a block that is never written is early in the base take events, as the base sequencer already does.
-     - slip bench run ``sl_close`` (to be run); model test ``take_past_last_block``
+     - slip bench run ``sl_close`` (passes on the slip RTL, runs/13); model test ``take_past_last_block``
    * - SR-5
      - The rule at block entry allowed words of block 0 at edges 462 to 469, where every take is early.
      - minor
      - The rule reads max(470, 462 + 64b).
-     - slip bench run ``sl_before_e`` (to be run); model test ``slip_lead_bounds``
+     - slip bench run ``sl_before_e`` (passes on the slip RTL, runs/13); model test ``slip_lead_bounds``
    * - SR-6
      - The ninth-slip row held only for a ninth slip made early in a frame. A ninth slip on the last pause take of frame 2 (edge 661) leaves slot 47 of frame 2 normal, and the first zero word is at edge 709.
      - minor
      - The row names the frames that start with k = 9 and the frame of a ninth slip made in slots 0 to 47, and the pause holds only the last 8 takes.
-     - slip bench run ``sl_ninth`` (to be run); model test ``slip_ninth``
+     - slip bench run ``sl_ninth`` (passes on the slip RTL, runs/13); model test ``slip_ninth``
    * - SR-7
      - The word-55 row assumed k = 0. With k = 1, word 55 is read in slot 54 (edge 524 + 64f), and a slip there is early as well.
      - minor
      - The row gives only the served word. The rule at block entry places such a take in the pause for every k.
-     - slip bench run ``sl_boundary`` (to be run)
+     - slip bench run ``sl_boundary`` (passes on the slip RTL, runs/13)
    * - SR-8
      - The planned first take of a block is 9 edges after its completion, not 8, and the take in slot 55 is sampled at the completion edge, not one edge before it.
      - minor
      - The reason for the pause is given from edge 462 and the completion edge.
-     - slip bench run ``sl_word10_plan`` (to be run)
+     - slip bench run ``sl_word10_plan`` (passes on the slip RTL, runs/13)
    * - SR-9
      - The count k did not say which slips count, where it starts, or whether a take moved into the pause is left out.
      - minor
      - k is 0 when a stream opens, an ignored slip does not count, and a moved take is not left out.
-     - slip bench runs ``sl_before_e`` and ``sl_core_reset`` (to be run)
+     - slip bench runs ``sl_before_e`` and ``sl_core_reset`` (passes on the slip RTL, runs/13)
    * - SR-10
      - The core reset was named in two ways, and a take at edge 0 or 1 showed its zero word "8 cycles later".
      - minor
      - The slip events name the core reset, and the zero word appears at edge t + 8. The slip port's input budget (400 ps, as ``take``) and its base behaviour (ignored) were already stated, so that part of the finding needs no change.
-     - slip bench runs ``sl_core_reset`` and ``sl_before_e`` (to be run)
+     - slip bench runs ``sl_core_reset`` and ``sl_before_e`` (passes on the slip RTL, runs/13)
    * - SR-11
      - "The first three writes of that block" could mean the block read or the block that overwrites it, and a slip's served word was not said to be tested against them.
      - minor
      - The row names block b + 4, or b + 3 for a word below 8, and the served word is tested with its own block and position.
-     - slip bench run ``sl_late`` (to be run); bench run ``takes``
+     - slip bench run ``sl_late`` (passes on the slip RTL, runs/13); bench run ``takes``
    * - SR-12
      - Rules and numbers of the slip revision were stated more than once, in the prose and in the table.
      - minor

@@ -105,3 +105,61 @@ Scan hops dominate. Of the 2,874 hops between the top's flops, 1,116 of the 1,45
      - +4.0 ps
 
 We set the top's margin to 10 ps.
+
+Clean run
+---------
+
+The first clean run started at commit 1aef64e and was stopped after 32 min, before the engine was routed, so that the sign-off runs could renew runs/signoff.csv (``SIGNOFF_FLAGS=--record``, commit a98cd92). The second, ``make -j 3 signoff SIGNOFF_FLAGS=--record`` from an empty build folder at a98cd92, started at 06:16.
+
+- The engine was built to GDS and views in 75 min. Its final DEF and netlist are byte-identical to those of runs/08, and only the views differ: ``out_sample[20]``'s fast arc at 1.44 fF is 197.8 ps, against 220.3 ps before.
+- The engine's sign-off gave SIGNOFF FAIL, with 26 checks passed and only ``goals`` failed: the locked goal ``die_aspect`` computes ``width_um / height_um``, figures that the command does not measure (it measures ``die_width_um`` and ``die_height_um``), so the item errors. The die is 122.688 x 122.850 um, an aspect of 0.9987 against the goal's 0.95 to 1.05. The item is in signoff/pending at both levels, as the limit's fault (commit bc0e936). The engine's sign-off was run again on the same build at bc0e936 (``signoff run signoff/cdpc_engine.toml -j 6 --record``, 29 min): SIGNOFF OPEN, 26 passed, open only ``goals``. Its figures are those of runs/08: setup +107.3 ps at SS, hold +7.1 ps at FF, 61.58 mW, IR 0.391%, 52,624 cells, 0 DRC and router violations.
+- The top was built with the hold margin of 10 ps. The tree inserted 943 hold buffers (3,503 in runs/10) at 665 endpoints, and the tree stage ended at +10.0 ps of hold at FF. The routing stage repaired hold to +10.0 ps at global route, but its setup repair after the second global route then resized 34 cells, 33 of them to a faster Vt, and the stage ended at -12.9 ps of hold at FF. Extracted, the final stage read -29.3 ps of hold at FF (TNS -145.6 ps), -2.5 ps of setup at SS, and slews up to 385 ps against 320 ps on ``u_gain_x``. Its hold swaps then stopped OpenSTA on a path found before a swap (an assertion in ``getProperty`` on a stale path end), and the make stopped there after 165 min.
+
+A loss of 15 ps after the hold repair happened in runs/10 too (+25 ps repaired, +10.1 ps at the end of the stage), where the 25 ps margin absorbed it. The margin therefore went back to 25 ps (commit cbd6dc8), and the hold swaps of the final stage now find each endpoint's path again by name after a swap. Run on the failed top's routed database, the mended final stage no longer stops, and finds no LVT cell on the failing paths to swap, so it leaves -29.3 ps.
+
+The top was then rebuilt from its tree stage in the same build folder at cbd6dc8 (``make -j 3 signoff SIGNOFF_FLAGS=--record`` with ``-o`` on the engine's results and on the top's synthesis and placement, which no change since a98cd92 touches), with the engine's run of bc0e936 as its level below.
+
+The top of this run
+-------------------
+
+The top's flow from the tree stage took 61 min (09:02 to 10:09 with the restart after the swap stage stopped), with the engine idle beside it.
+
+.. list-table:: Top, SS setup and FF hold with 5% OCV (flow's own timing)
+   :header-rows: 1
+
+   * - Stage
+     - runs/10 setup (ps)
+     - runs/10 hold (ps)
+     - margin 10 setup (ps)
+     - margin 10 hold (ps)
+     - this run setup (ps)
+     - this run hold (ps)
+   * - clock tree, repaired
+     - +43.2
+     - +21.6
+     - +43.2
+     - +10.0
+     - +43.2
+     - +21.6
+   * - global route
+     - +40.9
+     - +10.1
+     - +24.4
+     - -12.9
+     - +27.9
+     - +5.6
+   * - final, extracted
+     - +16.4
+     - +11.2
+     - -2.5
+     - -29.3
+     - +7.9
+     - -1.1, +4.1 after 2 swaps
+
+The tree inserted 3,690 hold buffers and global routing 253 more (3,503 and 303 in runs/10). The fast view now shows the engines' outputs about 20 ps earlier, which asks for more hold delay on those paths; we did not count the 187 extra buffers by path. Global routing used 8.57% of the resources with no overflow and 335 mm of wire; detailed routing reached 0 markers in 41.8 min on 12 threads (19.5 GB peak) with 273.4 mm. The final stage swapped one register (``u_seq/x_raddr1_q[3]``) and one buffer to RVT for hold, the first register swap the stage has made, and it stopped the swap session, which looked the name up without the database's escaped brackets (mended in commit 8eb627e). The final top has 37,682 cells, 133 of them SLVT (0.4%), with standard cells on 19.0% of the rows.
+
+Project checks on this build:
+
+- Scan shift: 20 chains, 33,690 flops, PASS.
+- Four-state simulation: PASS, and the copy without reset fails with 14,292 unknown control samples.
+- Flat timing (``scripts/flat_timing.sh``, run by hand on the sign-off run's netlists and parasitics): func setup +7.9 ps at SS and +350.3 ps at FF, hold +27.7 ps at SS and +4.1 ps at FF (``u_seq/x_raddr0_q[4]`` into the buffer macro ``u_buf_x0_odd``, an estimate); shift setup +5,545.2 ps at SS, hold +33.6 ps at SS and +4.1 ps at FF. The clock spreads over 83.2 ps across the levels at SS. The engines' output paths are no longer the worst.

@@ -163,3 +163,45 @@ Project checks on this build:
 - Scan shift: 20 chains, 33,690 flops, PASS.
 - Four-state simulation: PASS, and the copy without reset fails with 14,292 unknown control samples.
 - Flat timing (``scripts/flat_timing.sh``, run by hand on the sign-off run's netlists and parasitics): func setup +7.9 ps at SS and +350.3 ps at FF, hold +27.7 ps at SS and +4.1 ps at FF (``u_seq/x_raddr0_q[4]`` into the buffer macro ``u_buf_x0_odd``, an estimate); shift setup +5,545.2 ps at SS, hold +33.6 ps at SS and +4.1 ps at FF. The clock spreads over 83.2 ps across the levels at SS. The engines' output paths are no longer the worst.
+
+Sign-off of the top (``signoff run signoff/cdpc_tile.toml -j 10 --record``, about 60 min, beside the tile's scan shift and the flat timing run): SIGNOFF OPEN, 26 passed, open ``levels`` (the engine's run is OPEN) and ``goals`` (``die_aspect``, in signoff/pending)::
+
+    PASS  slack        42 of 42 items passed, 706 s
+    PASS  power        4 of 4 items passed, 941 s
+    PASS  ir           2 of 2 items passed, 1400 s
+    PASS  drc          3 of 3 items passed, 3280 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    OPEN  goals        2 of 3 items passed, 0 s
+    SIGNOFF OPEN cdpc_tile (not signed off): 26 passed; open: levels, goals
+
+.. list-table:: Top sign-off, before and after
+   :header-rows: 1
+
+   * - Figure
+     - runs/10
+     - this run
+   * - setup at SS
+     - +16.4 ps
+     - +7.9 ps
+   * - hold at FF
+     - +11.2 ps
+     - +4.1 ps
+   * - power at TT
+     - not run
+     - 323.1 mW
+   * - IR drop, VDD and VSS
+     - not run (0.50% and 0.62% by our own estimate)
+     - 1.67% and 2.15%
+   * - cells
+     - 37,551
+     - 37,682
+   * - hold buffers (tree and global route)
+     - 3,503 and 303
+     - 3,690 and 253
+   * - DRC and router markers
+     - 0 and 0
+     - 0 and 0 (191 of 954 windows drawn)
+
+The top's setup fell by 8.5 ps. Its worst path is in the gain multiplier (``u_gain_x``) in both runs, and the global route stage already read 13 ps less than in runs/10, so we put the loss down to the different placement and tree that the new views and margins gave, not to a check. runs/signoff.csv holds this run's figures and the engine's rerun.
+
+Not done in this run: the rebuild is not one clean run at one commit, since the top was rebuilt from its tree stage at cbd6dc8 and 8eb627e in the build of a98cd92. Between a98cd92 and 8eb627e, the flow files that the base reads changed only in ``flow/finish.tcl``, ``flow/swap.tcl`` and the top's hold margin in the Makefile.

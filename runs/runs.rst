@@ -237,3 +237,36 @@ Slack is at SS with 5% OCV and 30 ps setup uncertainty, hold at FF with 8 ps; be
      - 0
      - 7,736 and 4,883
      - 11-clean-rebuild.rst
+   * - clean run at a98cd92, top hold margin 10 ps (engine identical to runs/08; new views)
+     - a98cd92 and bc0e936
+     - both
+     - engine full sign-off with --record, SIGNOFF OPEN (26 passed; goals:die_aspect, the limit's fault); the top stopped at its final stage after 165 min (crash in the hold swaps; hold -29.3 ps at FF)
+     - +107.3 and -2.5
+     - 0 and -4.5
+     - +7.1 and -29.3
+     - 0
+     - 0 and not run
+     - 7,736 and not judged
+     - 12-closure.rst
+   * - top rebuilt from its tree stage with the hold margin at 25 ps, same build
+     - cbd6dc8
+     - cdpc_tile
+     - full sign-off with --record, SIGNOFF OPEN (26 passed; open levels and goals:die_aspect)
+     - +7.9
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 4,907 (standard cells on 19.0% of the rows)
+     - 12-closure.rst
+   * - slip ECO trials on the top of runs/10
+     - 3be1a55
+     - cdpc_tile-eco
+     - ECO stage to detailed routing; stopped at iteration 1 (1,371 markers), no sign-off
+     - +464.8 in the sequencer loop before the ECO
+     - not run
+     - not run
+     - not reported (incremental)
+     - not run
+     - 278 cells added, 179 removed
+     - 13-slip-eco-trial.rst

@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work, by working co
      - Bumps modelled as points read about 2.7% drop, and the buffer bank runs 2.5 times the average density.
      - moderate
      - The split is 0.5% engine and 2.5% top, bumps are modelled as pad areas, and a row of bumps sits over the bank.
-     - the engine's ir check in its full sign-off run (runs/08); at the top, where the command cannot run its ir check, ``scripts/top_ir.sh`` (runs/09)
+     - the engine's ir check in its full sign-off run (runs/08); the top's ir check in its full sign-off run (runs/12)
    * - DR-14
      - A new stream opens while an engine still processes the last empty block of the old stream.
      - none

@@ -245,8 +245,8 @@ Known limits
 
 - The SRAM macros (fakeram7_128x64, fakeregfile_128x64, fakeregfile_64x64) have typical-only Liberty views, which the constraints derate twice as hard as the cells (0.90 and 1.10). Their power is the specification's 2 mW each, so every power and IR figure above is an estimate.
 - The macros have no layout in the kit, so they are empty in both levels' GDS, and the chip's own macro layouts must be merged in.
-- Hold at SS on the engines' outputs rests on flat timing, and the flat hold margin at FF is +1.9 ps (runs/10).
+- Hold at SS on the engines' outputs rests on flat timing, and the flat hold margin at FF is +4.1 ps (runs/12).
 - In shift, the timer passes no edge through a clock gate whose enable is held, so the engines' gated registers are not timed there (476 of 30,812 in flat timing, runs/10).
-- The sign-off DRC run covers 191 of the top's 954 windows, and markers in the 19 rules that stock blocks also break are not judged (runs/10).
-- The clean rebuild from an empty build ran once, at the design of runs/08 and runs/09 (runs/11). Later changes were built incrementally.
+- The sign-off DRC run covers 191 of the top's 954 windows, and markers in the 19 rules that stock blocks also break are not judged (runs/12).
+- No single clean rebuild at one commit has given the current figures: the build of runs/12 started from an empty folder, and its top was rebuilt from the tree stage after two fixes to the final stage.
 - The design is not signed off. The README gives the state of each level.

@@ -301,7 +301,9 @@ ECO_START_SYNTH ?= $(TILE)/synth.v
 ECO_START_CHAINS ?= $(TILE)/reports/scan_chains.rpt
 ECO_START_SPEF ?= $(BUILD)/signoff/cdpc_tile/parasitics
 ECO_ENGINE_GDS ?= $(ENGINE)/6_final.gds
-ECO_RTL = $(shell python3 flow/rtl_files.py cdpc_tile $(ECO)/tree/rtl)
+# The tree exists only once its rule has run, so the file list is read in the recipe, not when make
+# parses this file (a clean make found no files there).
+ECO_RTL = $$(python3 flow/rtl_files.py cdpc_tile $(abspath $(ECO))/tree/rtl)
 
 $(ECO)/tree.stamp: $(ECO_PATCHES) $(TILE_RTL) designs/cdpc_tile.json eco/design_json.py
 	rm -rf $(ECO)/tree && mkdir -p $(ECO)/tree
@@ -312,9 +314,9 @@ $(ECO)/tree.stamp: $(ECO_PATCHES) $(TILE_RTL) designs/cdpc_tile.json eco/design_
 
 $(ECO)/synth.v: $(ECO)/tree.stamp flow/tile/config.mk
 	$(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/tile/config.mk WORK_HOME=$(abspath $(ECO))/orfs \
-		RTL_FILES="$(abspath $(ECO_RTL))" NUM_CORES=4 clean_synth
+		RTL_FILES="$(ECO_RTL)" NUM_CORES=4 clean_synth
 	$(ORFS) DESIGN_CONFIG=$(PROJECT_DIR)/flow/tile/config.mk WORK_HOME=$(abspath $(ECO))/orfs \
-		RTL_FILES="$(abspath $(ECO_RTL))" NUM_CORES=4 $(abspath $(ECO))/$(call ORFS_NETLIST,cdpc_tile)
+		RTL_FILES="$(ECO_RTL)" NUM_CORES=4 $(abspath $(ECO))/$(call ORFS_NETLIST,cdpc_tile)
 	cp $(ECO)/$(call ORFS_NETLIST,cdpc_tile) $@
 
 $(ECO)/1_synth.v: $(ECO)/synth.v

@@ -414,36 +414,6 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# NEIGHBOURS
-# The nets of cells next to the new ones lose their wires too and keep their guides, so that the
-# router can move them out of the new cells' way. With only the touched nets free it could not clear
-# shorts against the old wires, and each of its iterations swept the whole die (36 min on 4 threads).
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {int(2.0 * $dbu)}]
-set boxes {}
-foreach inst $added {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] >= 0 || [[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      touch $net
-    }
-    incr neighbours
-    break
-  }
-}
-puts "ECO: nets of $neighbours neighbouring cells are routed again"
-
 # TOUCHED NETS
 # Every net of a new cell, and every net that lost or gained a pin, loses its wires and is routed again.
 foreach inst $added {
@@ -484,20 +454,24 @@ foreach name [dict keys $touched] {
 puts "ECO: [llength $added] added, [llength $removed] removed, [llength $resized] resized, [llength $moved] moved, [llength $rerouted] nets to reroute"
 global_route -end_incremental
 
-# The detailed router routes every net that has guides, and the start database still holds those of
-# the first global route. Only the rerouted nets keep theirs, so the other nets stay as they are.
-proc keep_guides {names} {
-  set keep {}
-  foreach name $names {
-    dict set keep $name 1
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    if {![dict exists $keep [$net getName]]} {
-      $net clearGuides
-    }
+# FULL DETAILED ROUTE ON THE KEPT GUIDES
+# Every net keeps the guides of the base's global route, and the touched nets have new ones from the
+# incremental global route. On the top of runs/10, freeing only the touched nets and those of their
+# neighbours (2,654 nets) cost the router as much as the base's full routing in its first iteration
+# (2 h 15 min of processor time against 2 h 28 min), since each iteration visits every worker box of
+# the die, and it left 2,739 markers against the untouched wires (runs/13). Every signal net
+# therefore loses its wires and is routed again on its guides, as the base was routed. The clock
+# nets keep their wires, so that the frozen tree keeps its latencies, except a leaf that gained a flop.
+set freed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr freed
   }
 }
-keep_guides $rerouted
+puts "ECO: $freed further signal nets are routed again on their guides"
 write_db [file rootname $::env(OUTPUT)]_global.odb
 
 # DETAILED ROUTE
@@ -532,7 +506,6 @@ for {set attempt 0} {1} {incr attempt} {
     puts "ECO: DRT-1231 on $pin, [$net getName] is routed again"
   }
   global_route -end_incremental
-  keep_guides $rerouted
 }
 set markers 0
 set drc [open $reports/eco_route_drc.rpt]

@@ -238,7 +238,7 @@ In the base revision ``slip`` reaches no cell, so the hub may drive it or tie it
 Replaying the ECO
 -----------------
 
-The slip revision is an ECO on the routed base top, and the frozen RTL and scripts stay as they are, so make still rebuilds the base. ``make tile-eco`` applies the patches in eco/ to a copy of the RTL, synthesizes the copy, derives the changed next-state cones of the sequencer's registers from the two netlists and runs the ECO script on ``build/tile/6_final.odb``. The new cells go on free sites next to the sequencer's registers and only they are legalized. The new flops take the clock leaf of the nearest sequencer register and join that register's scan chain right after it, so the chain grows by two flops and keeps its inversion. Only the touched nets are routed again. The sign-off configuration's frozen table holds the ports, pins, pin order, outline, clock tree and placement to the base, and its goal caps the cells added or moved at 300. The slip revision's figures are not yet in a run record.
+The slip revision is an ECO on the routed base top, and the frozen RTL and scripts stay as they are, so make still rebuilds the base. ``make tile-eco`` applies the patches in eco/ to a copy of the RTL, synthesizes the copy, derives the changed next-state cones of the sequencer's registers from the two netlists and runs the ECO script on ``build/tile/6_final.odb``. The new cells go on free sites next to the sequencer's registers and only they are legalized. The new flops take the clock leaf of the nearest sequencer register and join that register's scan chain right after it, so the chain grows by two flops and keeps its inversion. The nets that the edit touched get new guides by incremental global routing, and every other net keeps the guides of the base's global route. Every signal net then loses its wires and is routed again on those guides, because a router started against the base's fixed wires took as long as a full routing and left thousands of markers around the new cells (runs/13). The clock nets keep their wires, except the leaf that gains the two flops, so the tree keeps its latencies. The sign-off configuration's frozen table holds the ports, pins, pin order, outline, clock tree and placement to the base, and its goal caps the cells added or moved at 300. The slip revision's figures are not yet in a run record.
 
 Known limits
 ------------

@@ -7,7 +7,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ENGINE := $(BUILD)/engine
 TILE := $(BUILD)/tile
 
-.PHONY: test flow signoff checks flat-timing bumps pictures engine-cts engine-route engine-final engine-views tile-cts tile-route tile-final tile-views scan-shift fourstate engine-synth engine-floorplan engine-pdn engine-taps engine-scan engine-place engine-abstract \
+.PHONY: test flow signoff checks eco-checks handoff flat-timing bumps pictures engine-cts engine-route engine-final engine-views tile-cts tile-route tile-final tile-views scan-shift fourstate engine-synth engine-floorplan engine-pdn engine-taps engine-scan engine-place engine-abstract \
 	tile-synth tile-floorplan tile-pdn tile-taps tile-scan tile-place clean-engine clean-tile pins tile-eco eco-tree FORCE
 
 flow: tile-place engine-abstract
@@ -254,14 +254,21 @@ $(TILE)/views/cdpc_tile.lef $(TILE)/views/cdpc_tile_slow.lib $(TILE)/views/cdpc_
 	$(call run_stage,flow/views.tcl,$(TILE_ENV) CORNERS=slow TIMING_VIEW=1 LEF=$(TILE)/views/cdpc_tile.lef \
 		LIBERTY=$(TILE)/views/cdpc_tile_slow.lib SPEF=$(TILE)/views/cdpc_tile_slow.spef,4)
 
-$(TILE)/views/cdpc_tile_fast.lib: $(TILE)/6_final.odb flow/views.tcl flow/cdpc_tile.sdc
-	$(call run_stage,flow/views.tcl,$(TILE_ENV) CORNERS=fast TIMING_VIEW=1 LIBERTY=$@ SPEF=$(@:.lib=.spef),4)
+$(TILE)/views/cdpc_tile_%.lib: $(TILE)/6_final.odb flow/views.tcl flow/cdpc_tile.sdc
+	$(call run_stage,flow/views.tcl,$(TILE_ENV) CORNERS=$* TIMING_VIEW=1 LIBERTY=$@ SPEF=$(@:.lib=.spef),4)
 
 $(ENGINE)/views/cdpc_engine.v $(ENGINE)/views/cdpc_engine.sdc: $(ENGINE)/6_final.odb
 	mkdir -p $(@D) && cp $(<:.odb=$(suffix $@)) $@
 
 $(TILE)/views/cdpc_tile.v $(TILE)/views/cdpc_tile.sdc: $(TILE)/6_final.odb
 	mkdir -p $(@D) && cp $(<:.odb=$(suffix $@)) $@
+
+# The integrator's SDC of each mode, written from the final database with scan_en and test_mode held.
+$(ENGINE)/views/cdpc_engine_%.sdc: $(ENGINE)/6_final.odb flow/mode_sdc.tcl flow/cdpc_engine.sdc
+	$(call run_stage,flow/mode_sdc.tcl,$(ENGINE_ENV) CORNERS=slow SIGNOFF_MODE=$*,1)
+
+$(TILE)/views/cdpc_tile_%.sdc: $(TILE)/6_final.odb flow/mode_sdc.tcl flow/cdpc_tile.sdc
+	$(call run_stage,flow/mode_sdc.tcl,$(TILE_ENV) CORNERS=slow SIGNOFF_MODE=$*,1)
 
 ENGINE_HANDOFF = $(ENGINE_VIEWS) $(ENGINE_TYPICAL) $(ENGINE)/views/cdpc_engine_slow.spef \
 	$(ENGINE)/views/cdpc_engine.v $(ENGINE)/views/cdpc_engine.sdc
@@ -286,9 +293,11 @@ $(ENGINE_VERDICT): $(ENGINE)/6_final.gds $(ENGINE)/1_synth.v $(ENGINE_HANDOFF) s
 $(TILE_VERDICT): $(ENGINE_VERDICT) $(TILE)/6_final.gds $(TILE)/1_synth.v $(TILE_HANDOFF) signoff/cdpc_tile.toml
 	signoff run signoff/cdpc_tile.toml -j 10 $(SIGNOFF_FLAGS); echo $$? > $@
 
-signoff: $(ENGINE_VERDICT) $(TILE_VERDICT) checks
-	@echo "signoff: cdpc_engine exit $$(cat $(ENGINE_VERDICT)), cdpc_tile exit $$(cat $(TILE_VERDICT)), project checks passed"
-	test "$$(cat $(ENGINE_VERDICT))" = 0 -a "$$(cat $(TILE_VERDICT))" = 0
+# Both revisions are signed off: the slip revision's run and checks follow the base's, and the hand-off
+# sets of every level are checked complete.
+signoff: $(ENGINE_VERDICT) $(TILE_VERDICT) $(ECO_VERDICT) checks eco-checks handoff
+	@echo "signoff: cdpc_engine exit $$(cat $(ENGINE_VERDICT)), cdpc_tile exit $$(cat $(TILE_VERDICT)), cdpc_tile-eco exit $$(cat $(ECO_VERDICT)), project checks passed"
+	test "$$(cat $(ENGINE_VERDICT))" = 0 -a "$$(cat $(TILE_VERDICT))" = 0 -a "$$(cat $(ECO_VERDICT))" = 0
 
 # SLIP REVISION (ECO)
 # The slip revision is built from the base's final top. The patches in eco/ are applied to a copy of
@@ -328,7 +337,9 @@ $(ECO)/cones.tcl: $(ECO)/synth.v $(ECO_START_SYNTH) eco/cones.py
 		--new $(ECO)/synth.v --liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*" --output $@ \
 		> $(ECO)/cones.log
 
-$(ECO)/route.odb: $(ECO_START) $(ECO)/cones.tcl eco/slip.tcl flow/figures.tcl
+# The start's parasitics come from the base top's sign-off run, which must have run first; it is an
+# order-only prerequisite, so that a later run of the base alone does not redo the ECO.
+$(ECO)/route.odb: $(ECO_START) $(ECO)/cones.tcl eco/slip.tcl flow/figures.tcl | $(TILE_VERDICT)
 	$(call run_stage,eco/slip.tcl,$(TILE_ENV) EDITS=$(ECO)/cones.tcl START_SPEF=$(ECO_START_SPEF) \
 		START_CHAINS=$(ECO_START_CHAINS) CHAIN_REPORT=$(ECO)/reports/scan_chains.rpt ROUTE_THREADS=8,8)
 
@@ -356,7 +367,63 @@ tile-eco: $(ECO)/6_final.odb $(ECO)/6_final.gds $(ECO)/1_synth.v $(ECO)/reports/
 ECO_VERDICT = $(BUILD)/signoff/cdpc_tile-eco.status
 
 $(ECO_VERDICT): $(TILE_VERDICT) $(ECO)/6_final.gds $(ECO)/synth.v signoff/cdpc_tile-eco.toml
-	signoff run signoff/cdpc_tile-eco.toml -D eco=$(ECO) -j 10; echo $$? > $@
+	signoff run signoff/cdpc_tile-eco.toml -D eco=$(ECO) -j 10 $(SIGNOFF_FLAGS); echo $$? > $@
+
+# Hand-off views of the slip revision, written as the base top's.
+$(ECO)/views/cdpc_tile.lef $(ECO)/views/cdpc_tile_slow.lib $(ECO)/views/cdpc_tile_slow.spef &: \
+		$(ECO)/6_final.odb flow/views.tcl flow/cdpc_tile.sdc
+	$(call run_stage,flow/views.tcl,$(TILE_ENV) CORNERS=slow TIMING_VIEW=1 LEF=$(ECO)/views/cdpc_tile.lef \
+		LIBERTY=$(ECO)/views/cdpc_tile_slow.lib SPEF=$(ECO)/views/cdpc_tile_slow.spef,4)
+
+$(ECO)/views/cdpc_tile_%.lib: $(ECO)/6_final.odb flow/views.tcl flow/cdpc_tile.sdc
+	$(call run_stage,flow/views.tcl,$(TILE_ENV) CORNERS=$* TIMING_VIEW=1 LIBERTY=$@ SPEF=$(@:.lib=.spef),4)
+
+$(ECO)/views/cdpc_tile_%.sdc: $(ECO)/6_final.odb flow/mode_sdc.tcl flow/cdpc_tile.sdc
+	$(call run_stage,flow/mode_sdc.tcl,$(TILE_ENV) CORNERS=slow SIGNOFF_MODE=$*,1)
+
+$(ECO)/views/cdpc_tile.v: $(ECO)/6_final.odb
+	mkdir -p $(@D) && cp $(<:.odb=.v) $@
+
+# CHECKS OF THE SLIP REVISION
+# Scan shift of every chain with the two new flops, four-state simulation with one slip, flat timing
+# with the slip revision's top, the latency script on a run with eight slips (and on the base RTL under
+# the same bench, where it must fail), the trace match with slip low and the SLVT share.
+ECO_OUT = $(BUILD)/signoff/cdpc_tile-eco
+ECO_LATENCY_TEST = sl_eight
+
+$(ECO)/reports/scan_shift.log: $(ECO)/6_final.odb $(ENGINE)/6_final.odb scripts/scan_shift.py
+	python3 scripts/scan_shift.py --top cdpc_tile --chains $(ECO)/reports/scan_chains.rpt \
+		--work $(ECO)/scan_shift $(ECO)/6_final.odb $(ENGINE)/6_final.odb > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(ECO)/reports/latency_base_rtl.log: $(ECO)/tree.stamp eco/base_rtl_json.py scripts/latency.sh scripts/latency.py
+	python3 eco/base_rtl_json.py designs/cdpc_tile.json $(ECO)/cdpc_tile-eco.json $(ECO)/base-rtl.json
+	mkdir -p $(@D)
+	! scripts/latency.sh --design $(ECO)/base-rtl.json --work $(ECO)/latency_base_rtl \
+		--slip-test $(ECO_LATENCY_TEST) > $@.new 2>&1
+	grep -q 'no single delay presents the model' $@.new
+	mv $@.new $@
+
+eco-checks: $(ECO)/reports/scan_shift.log $(ECO)/reports/latency_base_rtl.log $(ECO_VERDICT)
+	scripts/fourstate.sh --work $(ECO)/fourstate --rtl $(ECO)/tree/rtl --slip
+	scripts/flat_timing.sh --top-run $(ECO_OUT) --work $(ECO)/flat_timing
+	scripts/latency.sh --design $(ECO)/cdpc_tile-eco.json --work $(ECO)/latency --slip-test $(ECO_LATENCY_TEST)
+	WORK=$(ECO)/trace DESIGN=$(ECO)/cdpc_tile-eco.json scripts/trace_match.sh
+	python3 scripts/vt_share.py --top cdpc_tile $(ECO)/6_final.v
+
+# HAND-OFF SETS
+# Each level and revision: database, GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of
+# each mode. The SPEF of a corner is written with its Liberty.
+CORNER_NAMES = slow typical fast
+MODE_NAMES = func shift
+handoff_set = $(1)/6_final.odb $(1)/6_final.gds $(1)/views/$(2).lef $(1)/views/$(2).v \
+	$(foreach corner,$(CORNER_NAMES),$(1)/views/$(2)_$(corner).lib) $(foreach mode,$(MODE_NAMES),$(1)/views/$(2)_$(mode).sdc)
+HANDOFF_SETS = $(call handoff_set,$(ENGINE),cdpc_engine) $(call handoff_set,$(TILE),cdpc_tile) \
+	$(call handoff_set,$(ECO),cdpc_tile)
+
+handoff: $(HANDOFF_SETS)
+	@for lib in $(filter %.lib,$^); do test -s $${lib%.lib}.spef || { echo "handoff: no $${lib%.lib}.spef"; exit 1; }; done
+	@echo "handoff: $(words $^) files and $(words $(filter %.lib,$^)) SPEF files in place for cdpc_engine, cdpc_tile and cdpc_tile-eco"
 
 # PROJECT CHECKS
 # Each runs on the final databases and the sign-off runs' netlists and parasitics, and each has a

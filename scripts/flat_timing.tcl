@@ -1,6 +1,8 @@
 set corner $::env(CORNER)
 set mode $::env(SIGNOFF_MODE)
 set out $::env(SIGNOFF_OUT)
+# The top's run: the base's by default, the slip revision's when TOP_RUN names it.
+set top_run [expr {[info exists ::env(TOP_RUN)] && $::env(TOP_RUN) ne "" ? $::env(TOP_RUN) : "$out/cdpc_tile"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set process [dict get {slow SS fast FF} $corner]
 
@@ -18,9 +20,9 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64} {
 # The engine's netlist defines cdpc_engine, which the top's netlist instantiates four times. Each
 # instance reads the engine's extraction under its own path.
 read_verilog $out/cdpc_engine/layout/final.v
-read_verilog $out/cdpc_tile/layout/final.v
+read_verilog $top_run/layout/final.v
 link_design cdpc_tile
-set spef_top [glob -nocomplain $out/cdpc_tile/parasitics/*$process*.spef]
+set spef_top [glob -nocomplain $top_run/parasitics/*$process*.spef]
 set spef_engine [glob -nocomplain $out/cdpc_engine/parasitics/*$process*.spef]
 if {[llength $spef_top] != 1 || [llength $spef_engine] != 1} {
   puts "flat_timing: no single $process SPEF for both levels ($spef_top / $spef_engine)"

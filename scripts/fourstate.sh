@@ -4,11 +4,15 @@ cd "$(dirname "$0")/.."
 
 work=build/fourstate
 reset=1
+rtl_dir=rtl
+slip=0
 while [ $# -gt 0 ]; do
   case $1 in
     --work) work=$2; shift 2 ;;
     --no-reset) reset=0; shift ;;
-    *) echo "usage: $0 [--work DIR] [--no-reset]"; exit 2 ;;
+    --rtl) rtl_dir=$2; shift 2 ;;
+    --slip) slip=1; shift ;;
+    *) echo "usage: $0 [--work DIR] [--no-reset] [--rtl DIR] [--slip]"; exit 2 ;;
   esac
 done
 
@@ -45,11 +49,13 @@ EOF
 # schedule, and answers one ring read. Every core edge from the release on checks the sample ports
 # and each engine's out_valid and cfg_bank, and every ring edge checks ring_out_valid (and the data
 # while it is valid). The coefficient tables hold unity, loaded by the bench, because they are
-# never reset and a ring load of 128 bins would take 32,000 cycles.
+# never reset and a ring load of 128 bins would take 32,000 cycles. The slip revision runs with --rtl
+# naming its patched copy and --slip, which slips once.
 cat > "$work/fourstate_tb.v" << EOF
 \`timescale 1ns/1ps
 module fourstate_tb;
   localparam RESET = $reset;
+  localparam SLIP = $slip;
   localparam RELEASE = 40;
   localparam START = RELEASE + 560;
   localparam FIRST_TAKE = 470;
@@ -63,6 +69,7 @@ module fourstate_tb;
   reg [11:0] sym_x = 12'd0;
   reg [11:0] sym_y = 12'd0;
   reg take = 1'b0;
+  reg slip = 1'b0;
   reg [7:0] ring_in_data = 8'd0;
   reg ring_in_valid = 1'b0;
   wire [23:0] smp_x0;
@@ -82,7 +89,7 @@ module fourstate_tb;
     .sym_x          (sym_x),
     .sym_y          (sym_y),
     .take           (take),
-    .slip           (1'b0),
+    .slip           (slip),
     .smp_x0         (smp_x0),
     .smp_x1         (smp_x1),
     .smp_y0         (smp_y0),
@@ -133,6 +140,9 @@ module fourstate_tb;
     sym_y <= \$random(seed);
     take <= (edge_count >= START + FIRST_TAKE - 1) && (edge_count < START + FIRST_TAKE + 55)
          || (edge_count >= START + FIRST_TAKE + 63) && (edge_count < START + FIRST_TAKE + 119);
+    // The slip revision's run (--slip) raises slip with the take of word 10, so that the slip term and
+    // its state bits are exercised too; the reader ends one word ahead.
+    slip <= SLIP && (edge_count == START + FIRST_TAKE + 9);
   end
 
   // RING STIMULUS
@@ -231,7 +241,7 @@ endmodule
 EOF
 
 # RUN
-rtl=$(python3 flow/rtl_files.py cdpc_tile rtl) || fail "the RTL file list failed"
+rtl=$(python3 flow/rtl_files.py cdpc_tile "$rtl_dir") || fail "the RTL file list failed"
 [ -n "$rtl" ] || fail "the RTL file list is empty"
 iverilog -g2005 -o "$work/fourstate.vvp" -s fourstate_tb "$work/fourstate_tb.v" $rtl rtl/models/*.v \
   "$work/icg_model.v" > "$work/compile.log" 2>&1 || { tail -20 "$work/compile.log"; fail "iverilog failed"; }

@@ -9,8 +9,10 @@ if [ ! -s "$golden_file" ]; then
 fi
 
 # The golden trace is kept compressed; compare against its text.
-golden=build/trace/golden.txt
-mkdir -p build/trace
+# WORK and DESIGN pass to trace_record.sh, so that the slip revision is recorded in its own folder.
+work=${WORK:-build/trace}
+golden=$work/golden.txt
+mkdir -p "$work"
 case "$golden_file" in
   *.gz) gzip -dc "$golden_file" > "$golden" ;;
   *) cp "$golden_file" "$golden" ;;
@@ -18,7 +20,7 @@ esac
 
 fresh=${1:-}
 if [ -z "$fresh" ]; then
-  fresh=build/trace/trace.txt
+  fresh=$work/trace.txt
   scripts/trace_record.sh "$fresh"
 fi
 if [ ! -s "$fresh" ]; then

@@ -6,7 +6,7 @@ Cranefly-CDPC is one subcarrier tile (cdpc_tile) of the transmitter DSP. It cont
 Hand-off views
 --------------
 
-Every file is built by make from a clean checkout: ``make engine-final tile-final`` writes the databases and GDS, and ``make engine-views tile-views`` the views. Build paths are given relative to the checkout.
+Every file is built by make from a clean checkout, for both levels and both revisions: ``make handoff`` writes them and checks that each set is complete, and ``make signoff`` runs it. The slip revision (cdpc_tile-eco) changes only the top; its engines are the base's. Build paths are given relative to the checkout, and the views are in each folder's ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -14,21 +14,31 @@ Every file is built by make from a clean checkout: ``make engine-final tile-fina
    * - View
      - cdpc_engine
      - cdpc_tile
+     - cdpc_tile-eco
    * - database and GDS
      - ``build/engine/6_final.odb``, ``.gds``
      - ``build/tile/6_final.odb``, ``.gds``
+     - ``build/tile_eco/6_final.odb``, ``.gds``
    * - abstract
      - ``cdpc_engine.lef``
      - ``cdpc_tile.lef``
-   * - Liberty
-     - slow, typical and fast
-     - slow and fast
-   * - netlist, SDC, SPEF (slow)
-     - from the final database
-     - from the final database
+     - ``cdpc_tile.lef``
+   * - Liberty and SPEF
+     - slow, typical and fast, each written in a session with its corner alone
+     - the same
+     - the same
+   * - netlist
+     - ``cdpc_engine.v``, from the final database
+     - ``cdpc_tile.v``
+     - ``cdpc_tile.v``
+   * - SDC
+     - ``cdpc_engine_func.sdc`` and ``cdpc_engine_shift.sdc``, written from the final database with the clocks propagated and ``scan_en`` (and at the top ``test_mode``) held at 0 in func and 1 in shift
+     - ``cdpc_tile_func.sdc``, ``cdpc_tile_shift.sdc``
+     - the same
    * - pin order
      - ``doc/pins/cdpc_engine.csv``
      - ``doc/pins/cdpc_tile.csv``
+     - the base's: the frozen table holds the slip revision's pins to the base
 
 The slip revision of the top is built to ``build/tile_eco`` (see below). The engine is the same in both revisions.
 

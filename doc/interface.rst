@@ -186,7 +186,7 @@ The reader starts at word 0 of block 0. From edge E on, each take advances it by
    * - a take at edge t reads block b, and its reads (at edge t + 2) meet one of the first three writes of block b + 4, or of block b + 3 for a word w < 8
      - not flagged; the data are not specified
    * - a take sampled at edge t = 0 or 1 of a stream
-     - sets no flag and does not advance the reader, which starts at word 0 of block 0; ``smp_*`` show a zero word at edge t + 8
+     - sets no flag and does not advance the reader, which starts at word 0 of block 0; ``smp_*`` show a zero word at edge t + 8 when the hub took the previous stream (if any) to its end, as the take rules above require, and otherwise data that are not specified (the buffers still hold the previous stream's last blocks)
    * - a take sampled at edges 2 to 469 of a stream, even when block 0 is already complete
      - the word is zero and sticky ``out_underrun`` is set; the buffers are not read and the reader does not advance
    * - a take after a core reset, before any stream has opened
@@ -219,7 +219,7 @@ E lies 8 edges after edge 462, the first at which a word of block 0 could be rea
    * - ``slip`` without ``take``, or while the core reset is applied
      - ignored
    * - ``slip`` and ``take`` at edge 0 or 1 of a stream
-     - ignored like the take: no flag, no advance, a zero word at edge t + 8
+     - ignored like the take: no flag, no advance, and at edge t + 8 the word that a take alone gives there
    * - ``slip`` and ``take`` at edges 2 to 469 of a stream, or after a core reset before any stream has opened (the first cycle after the reset ends included)
      - the slip is ignored and the take is early: zero word, ``out_underrun``, the reader stays at word 0 of block 0
    * - ``slip`` and ``take`` in the first cycle after a ring reset ends

@@ -94,7 +94,7 @@ The pulse centre of a symbol drawn at index i of frame f is output sample 2i + 8
 Model test
 ----------
 
-``python3 model/test_model.py`` checks the transforms against numpy, the block convolution against a direct linear convolution, the rail bounds, the framing rules and the output stage. It prints one line per test and exits non-zero on any failure. The figures below are from its run of 2026-12-19, in which all 18 tests passed. The three tests added since, for a restart inside an open stream, the latest close and the takes before E, passed on 2026-12-20 with the figures unchanged (21 tests). The slip tests (ten since the rules were corrected) pass with the other 21 and their figures unchanged (31 tests).
+``python3 model/test_model.py`` checks the transforms against numpy, the block convolution against a direct linear convolution, the rail bounds, the framing rules and the output stage. It prints one line per test and exits non-zero on any failure. The figures below are from its run of 2026-12-19, in which all 18 tests passed. The three tests added since, for a restart inside an open stream, the latest close and the takes before E, passed on 2026-12-20 with the figures unchanged (21 tests). The slip tests (ten since the rules were corrected) pass with the other 21 and their figures unchanged (31 tests). The test of a late take of a block that the stream never writes, added on 2026-12-21, passes with them (32 tests).
 
 The transform bounds are worst cases, summed stage by stage from half an LSB per rail of rounding and the largest twiddle error. The convolution reference is 64 times the zero-stuffed symbols convolved with the quantized response (the IDFT of the table on signed time), which is the scale of the data path at unit gain (16 from the IFFT, 8 from the FFT input, one half at the output). Its SNR bound is the figure expected from the rounding noise, 3.9 LSB squared per complex output sample, less 6 dB.
 

@@ -81,10 +81,10 @@ The slip revision's bench is the base bench with ``eco/cdpc_tb.patch`` applied: 
 
 Each of the 13 runs fails on the base RTL, which ignores slip, and passes on the slip revision's RTL, with every base run passing on both (``signoff run --only bench`` on copies of the tree with the patches applied). The slip revision's configuration runs them as four more plusarg lists, so the base runs are grouped more tightly there to stay within twelve lists. A slip in a closing frame shows only in flags and word counts, since those words are zero, and only one phase of ``ring_clk`` is tried around the ring reset.
 
-Two differences between the specification, the model and the RTL were found while the slip RTL was written, with directed simulations of the sequencer alone against the model. Neither is covered by a bench run yet, and both stay open:
+Two differences between the specification, the model and the RTL were found while the slip RTL was written, with directed simulations of the sequencer alone against the model. Both are now settled in the specification or the model, and neither has a bench run:
 
-- A take at edge 0 or 1 of a stream that restarts before the hub has taken the previous stream to its last written block gives that block's data, in the base RTL as in the slip RTL, where the interface note gives a zero word. The base runs take every stream to its end before a restart, so none of them reaches this.
-- The model's ``take_flags`` sets ``out_overrun`` for a late take of a block that the stream never writes, and the RTL does not.
+- A take at edge 0 or 1 of a stream that restarts before the hub has taken the previous stream to its last written block gives that block's data, in the base RTL as in the slip RTL, where the interface note gave a zero word. Such a hub breaks the take rules (56 takes in every frame of a stream, the closing frames included), so the interface note now gives a zero word only when the previous stream was taken to its end and data that are not specified otherwise; the RTL is frozen and was not changed. The base runs take every stream to its end before a restart, so none of them reaches the unspecified case. A bench run of it was not added, since the bench is an input of the sign-off runs and of the slip revision's patch, and it was kept unchanged for the release run.
+- The model's ``take_flags`` set ``out_overrun`` for a late take of a block that the stream never writes, where the specification and the RTL do not. ``read_takes`` gives such a take as early (``out_underrun`` alone) when it is told the stream's block count, and treats every block as written when it is not; ``take_flags`` now says that its input must carry the block count, and the model test ``late_take_past_last_block`` shows both readings. The RTL's underrun flag on this take was not observed in a bench run.
 
 Coverage and mutants
 --------------------

@@ -506,7 +506,12 @@ def read_takes(edges, slips=(), blocks=None):
 
 
 def take_flags(edge, result):
-    """Sticky flags that one read_takes result sets: out_underrun, or out_overrun by the served word."""
+    """Sticky flags that one read_takes result sets: out_underrun, or out_overrun by the served word.
+
+    The result must come from read_takes with the stream's block count, when the takes reach past
+    its last block: without it read_takes treats every block as written, and a late take of a block
+    that is never written would be flagged out_overrun, where the specification gives out_underrun alone.
+    """
     kind, word = result
     if kind in ("held", "early"):
         return {"out_underrun"}

@@ -784,6 +784,24 @@ def test_slip_lead_bounds():
                     f"{m.first_take_edge(0)} and {m.first_take_edge(1)} {entry_ok}")
 
 
+def test_late_take_past_last_block():
+    # A lagging take of block 9 of a 9-block stream, later than the first write of block 13 would be:
+    # with the block count the block is never written, so the take is early at any edge (out_underrun
+    # alone); by the write formula alone it would be a late word with out_overrun.
+    blocks = 9
+    edges = [m.planned_take_edge(f, w) for f in range(blocks) for w in range(56)]
+    late = m.write_start_edge(blocks + 4) + 10
+    edges.append(late)
+    results = m.read_takes(edges, (), blocks)
+    formula = m.read_takes(edges)
+    flags = m.take_flags(late, results[-1])
+    passed = (results[-1] == ("early", 56 * blocks) and flags == {"out_underrun"}
+              and m.take_flags(late, formula[-1]) == {"out_overrun"})
+    return passed, (f"late take at edge {late} of never-written block {blocks} gives {results[-1]} with "
+                    f"{sorted(flags)}; by the write formula alone {formula[-1]} with "
+                    f"{sorted(m.take_flags(late, formula[-1]))}")
+
+
 def test_slip_flags():
     # Reader one word behind plan, on tail word 7 of block 4: the take at the limit of block 7's first write.
     limit = m.write_start_edge(4 + 3)
@@ -825,6 +843,7 @@ TESTS = [
     ("slip_ninth", test_slip_ninth),
     ("slip_stream_close", test_slip_stream_close),
     ("take_past_last_block", test_take_past_last_block),
+    ("late_take_past_last_block", test_late_take_past_last_block),
     ("slip_lead_bounds", test_slip_lead_bounds),
     ("slip_flags_by_served_word", test_slip_flags),
     ("gain_and_table_swap", test_gain_and_swap),

@@ -338,10 +338,12 @@ $(ECO)/cones.tcl: $(ECO)/synth.v $(ECO_START_SYNTH) eco/cones.py
 		> $(ECO)/cones.log
 
 # The start's parasitics come from the base top's sign-off run, which must have run first; it is an
-# order-only prerequisite, so that a later run of the base alone does not redo the ECO.
+# order-only prerequisite, so that a later run of the base alone does not redo the ECO. Its routing
+# takes 12 threads, as the base top's does; under make -j 3 signoff only the one-thread checks run
+# beside it.
 $(ECO)/route.odb: $(ECO_START) $(ECO)/cones.tcl eco/slip.tcl flow/figures.tcl | $(TILE_VERDICT)
 	$(call run_stage,eco/slip.tcl,$(TILE_ENV) EDITS=$(ECO)/cones.tcl START_SPEF=$(ECO_START_SPEF) \
-		START_CHAINS=$(ECO_START_CHAINS) CHAIN_REPORT=$(ECO)/reports/scan_chains.rpt ROUTE_THREADS=8,8)
+		START_CHAINS=$(ECO_START_CHAINS) CHAIN_REPORT=$(ECO)/reports/scan_chains.rpt ROUTE_THREADS=12,12)
 
 $(ECO)/6_final.odb: $(ECO)/route.odb flow/finish.tcl flow/swap.tcl flow/figures.tcl
 	$(call run_stage,flow/finish.tcl,$(TILE_ENV),4)

@@ -298,6 +298,10 @@ $(TILE_VERDICT): $(ENGINE_VERDICT) $(TILE)/6_final.gds $(TILE)/1_synth.v $(TILE_
 signoff: $(ENGINE_VERDICT) $(TILE_VERDICT) $(ECO_VERDICT) checks eco-checks handoff
 	@echo "signoff: cdpc_engine exit $$(cat $(ENGINE_VERDICT)), cdpc_tile exit $$(cat $(TILE_VERDICT)), cdpc_tile-eco exit $$(cat $(ECO_VERDICT)), project checks passed"
 	test "$$(cat $(ENGINE_VERDICT))" = 0 -a "$$(cat $(TILE_VERDICT))" = 0 -a "$$(cat $(ECO_VERDICT))" = 0
+	@# Exit 0 covers SIGNOFF OPEN as well as PASS, so each run's verdict is printed; only PASS is signed off.
+	@for run in cdpc_engine cdpc_tile cdpc_tile-eco; do \
+		python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); print("signoff:", r["name"], r["verdict"])' \
+			$(BUILD)/signoff/$$run/report.json || exit 1; done
 
 # SLIP REVISION (ECO)
 # The slip revision is built from the base's final top. The patches in eco/ are applied to a copy of

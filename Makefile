@@ -393,7 +393,8 @@ $(ECO)/views/cdpc_tile.v: $(ECO)/6_final.odb
 # CHECKS OF THE SLIP REVISION
 # Scan shift of every chain with the two new flops, four-state simulation with one slip, flat timing
 # with the slip revision's top, the latency script on a run with eight slips (and on the base RTL under
-# the same bench, where it must fail), the trace match with slip low and the SLVT share.
+# the same bench, where it must fail), the trace match with slip low and the SLVT share, and which of
+# the windows that hold the ECO's cells the sign-off run's DRC sample checked.
 ECO_OUT = $(BUILD)/signoff/cdpc_tile-eco
 ECO_LATENCY_TEST = sl_eight
 
@@ -416,6 +417,7 @@ eco-checks: $(ECO)/reports/scan_shift.log $(ECO)/reports/latency_base_rtl.log $(
 	scripts/latency.sh --design $(ECO)/cdpc_tile-eco.json --work $(ECO)/latency --slip-test $(ECO_LATENCY_TEST)
 	WORK=$(ECO)/trace DESIGN=$(ECO)/cdpc_tile-eco.json scripts/trace_match.sh
 	python3 scripts/vt_share.py --top cdpc_tile $(ECO)/6_final.v
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --drc $(ECO_OUT)/drc --def $(ECO)/6_final.def --cells $(ECO)/reports/eco.rpt
 
 # HAND-OFF SETS
 # Each level and revision: database, GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of
@@ -547,3 +549,13 @@ pictures: $(ENGINE)/6_final.gds $(TILE)/6_final.gds scripts/layout_picture.py
 	test -n "$(RUN)"
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --width 300 $(ENGINE)/6_final.gds runs/img/engine_final_$(RUN).png
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TILE)/6_final.gds runs/img/tile_final_$(RUN).png
+
+# The slip revision's top, and a window around the read sequencer that holds the ECO's cells.
+ECO_WINDOW = 250,0,330,30
+eco-pictures: $(ECO)/6_final.gds $(TILE)/6_final.gds scripts/layout_picture.py
+	test -n "$(RUN)"
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(ECO)/6_final.gds runs/img/tile_eco_final_$(RUN).png
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --width 500 --box $(ECO_WINDOW) --layers 10,20,30,40 \
+		$(TILE)/6_final.gds runs/img/tile_seq_base_$(RUN).png
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --width 500 --box $(ECO_WINDOW) --layers 10,20,30,40 \
+		$(ECO)/6_final.gds runs/img/tile_seq_eco_$(RUN).png

@@ -11,6 +11,8 @@ parser.add_argument("gds")
 parser.add_argument("png")
 parser.add_argument("--width", type=int, default=700)
 parser.add_argument("--layers", default="20,30,40,50", help="GDS layer numbers shown (M2 to M5 by default)")
+parser.add_argument("--box", help="x0,y0,x1,y1 in um: a window of the die instead of the whole top cell")
+parser.add_argument("--diff", help="a second GDS: only the shapes in one of the two, not in both, are drawn")
 args = parser.parse_args()
 
 properties = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/KLayout/asap7.lyp")
@@ -18,8 +20,43 @@ for path in (args.gds, properties):
     if not os.path.isfile(path):
         sys.exit(f"layout_picture: no {path}")
 
+gds = args.gds
+if args.diff:
+    # The shown layers of both files are flattened and compared (XOR), and the difference is drawn on
+    # the same layer numbers, so that an ECO's changed cells and wires stand out.
+    import tempfile
+    import klayout.db as db
+    if not os.path.isfile(args.diff):
+        sys.exit(f"layout_picture: no {args.diff}")
+    layouts = []
+    for path in (args.gds, args.diff):
+        layout = db.Layout()
+        layout.read(path)
+        layouts.append(layout)
+    result = db.Layout()
+    result.dbu = layouts[0].dbu
+    top = result.create_cell(layouts[0].top_cell().name)
+    for number in (int(value) for value in args.layers.split(",")):
+        regions = []
+        for layout in layouts:
+            index = layout.find_layer(number, 0)
+            if index is None:
+                regions.append(db.Region())
+            elif args.box:
+                # Only the window is compared, which keeps a large die quick.
+                x0, y0, x1, y1 = (float(value) for value in args.box.split(","))
+                window = db.DBox(x0, y0, x1, y1).to_itype(layout.dbu)
+                regions.append(db.Region(layout.top_cell().begin_shapes_rec_touching(index, window)) & db.Region(window))
+            else:
+                regions.append(db.Region(layout.top_cell().begin_shapes_rec(index)))
+        top.shapes(result.layer(number, 0)).insert(regions[0] ^ regions[1])
+    # The die's outline keeps the picture's extent.
+    top.shapes(result.layer(235, 0)).insert(layouts[0].top_cell().bbox())
+    gds = os.path.join(tempfile.mkdtemp(), "diff.gds")
+    result.write(gds)
+
 view = lay.LayoutView()
-view.load_layout(args.gds, True)
+view.load_layout(gds, True)
 view.load_layer_props(properties)
 view.max_hier()
 # One plain colour for each metal, so that dense areas do not blur into white.
@@ -45,6 +82,16 @@ view.set_config("background-color", "#000000")
 view.set_config("text-visible", "false")
 view.set_config("grid-visible", "false")
 box = view.active_cellview().layout().top_cell().dbbox()
+if args.box:
+    import klayout.db as db
+    try:
+        x0, y0, x1, y1 = (float(value) for value in args.box.split(","))
+    except ValueError:
+        sys.exit(f"layout_picture: --box needs x0,y0,x1,y1, not {args.box}")
+    window = db.DBox(x0, y0, x1, y1)
+    if window.empty() or not box.overlaps(window):
+        sys.exit(f"layout_picture: the box {args.box} is outside the die")
+    box = window
 height = max(1, round(args.width * box.height() / box.width()))
 view.zoom_box(box)
 view.save_image(args.png, args.width, height)

@@ -550,12 +550,12 @@ pictures: $(ENGINE)/6_final.gds $(TILE)/6_final.gds scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --width 300 $(ENGINE)/6_final.gds runs/img/engine_final_$(RUN).png
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TILE)/6_final.gds runs/img/tile_final_$(RUN).png
 
-# The slip revision's top, and a window around the read sequencer that holds the ECO's cells.
+# The slip revision's top, and a window around the read sequencer with the M1 shapes that differ from
+# the base's (the ECO's added and removed cells show as clusters; the scattered shapes are the
+# rerouted nets' M1 pin access).
 ECO_WINDOW = 250,0,330,30
 eco-pictures: $(ECO)/6_final.gds $(TILE)/6_final.gds scripts/layout_picture.py
 	test -n "$(RUN)"
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(ECO)/6_final.gds runs/img/tile_eco_final_$(RUN).png
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py --width 500 --box $(ECO_WINDOW) --layers 10,20,30,40 \
-		$(TILE)/6_final.gds runs/img/tile_seq_base_$(RUN).png
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py --width 500 --box $(ECO_WINDOW) --layers 10,20,30,40 \
-		$(ECO)/6_final.gds runs/img/tile_seq_eco_$(RUN).png
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --width 600 --box $(ECO_WINDOW) --layers 19 \
+		--diff $(TILE)/6_final.gds $(ECO)/6_final.gds runs/img/tile_eco_diff_$(RUN).png

@@ -273,8 +273,29 @@ def main():
     else:
         candidates = []
     reused = {new_net: start.driver[start_net] for new_net, start_net in candidates}
+    # The random patterns also judge each register: a next state whose signature differs is changed,
+    # whatever the proof says. Yosys's equiv_simple proved the read address's top bit unchanged, where
+    # the served block now feeds it (sign-off's equivalence found the two registers).
+    def signature(netlist, values, net):
+        if net in values:
+            return values[net]
+        if net.startswith("const:"):
+            return MASK if net[6:] == "1" else 0
+        if netlist.port_of(net):
+            return leaf(("port",) + netlist.port_of(net))
+        return leaf(("open", net))
+
+    differs = {register for register in common
+               if signature(start, start_values, start.cells[start.registers[register]][1]["D"])
+               != signature(new, new_values, new.cells[new.registers[register]][1]["D"])}
+    proved_but_differ = sorted(register for register in differs
+                               if "next_" + re.sub(r"\W", "_", register) not in unproven)
+    if proved_but_differ:
+        print(f"cones: {len(proved_but_differ)} registers proved equal differ on random patterns, taken as "
+              f"changed: {' '.join(proved_but_differ)}")
     changed = [register for register in sorted(new.registers)
-               if register not in start.registers or "next_" + re.sub(r"\W", "_", register) in unproven]
+               if register not in start.registers or "next_" + re.sub(r"\W", "_", register) in unproven
+               or register in differs]
     for port in outputs:
         if "out_" + re.sub(r"\W", "_", port) in unproven:
             sys.exit(f"cones: output {port} changed, and only registers are handled")

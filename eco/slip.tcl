@@ -369,6 +369,40 @@ if {[llength $added_flops]} {
   }
 }
 
+# PORT BUFFERS
+# A top input that only new cells read (slip, which reaches no cell in the base) gets a buffer between
+# its pin and the logic, as the base's flow gives every input, placed at its pin.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  set fresh 1
+  foreach iterm $iterms {
+    if {[lsearch -exact $added [$iterm getInst]] < 0} {
+      set fresh 0
+    }
+  }
+  if {!$fresh} continue
+  set name eco_port_[$bterm getName]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  touch $net
+  touch $output
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  puts "ECO: port buffer $name on [$bterm getName], [llength $iterms] loads"
+}
+
 # LEGALIZATION
 set locked {}
 foreach inst [$block getInsts] {
@@ -378,6 +412,68 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# DRIVE OF THE NEW CELLS
+# Synthesis sized the cones without wires, and a cone's last gate may drive registers far apart (the
+# read address bits of both polarizations). Each new cell whose output slew at the slow corner, with
+# placement parasitics, is over 80% of the kit's 320 ps limit takes the next stronger cell of its
+# function and Vt, cells that the flow does not use left out, and the new cells are legalized again.
+proc drive_of {name} {
+  if {![regexp {^(\w+?)x(\d+)(f?)_(ASAP7_75t_\w+)$} $name -> function drive fast library]} {
+    return {}
+  }
+  list $function $drive $fast $library
+}
+proc stronger {master} {
+  set own [drive_of [$master getName]]
+  if {![llength $own]} {
+    return NULL
+  }
+  lassign $own function drive fast library
+  set best NULL
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set their [drive_of [$other getName]]
+      if {![llength $their]} continue
+      lassign $their other_function other_drive other_fast other_library
+      if {$other_function ne $function || $other_library ne $library || $other_fast ne $fast} continue
+      if {$other_drive > $drive && ($best eq "NULL" || $other_drive < $best_drive)} {
+        set best $other
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set swaps 0
+  foreach inst $added {
+    if {[lsearch -exact $added_flops $inst] >= 0} continue
+    set worst 0
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= 0.8 * 320} continue
+    set master [stronger [$inst getMaster]]
+    if {$master eq "NULL"} {
+      puts "ECO: [$inst getName] ([[$inst getMaster] getName]) has output slew [format %.1f $worst] ps and no stronger cell"
+      continue
+    }
+    puts "ECO: [$inst getName] [[$inst getMaster] getName] -> [$master getName], output slew [format %.1f $worst] ps"
+    $inst swapMaster $master
+    incr swaps
+  }
+  incr upsized $swaps
+  if {!$swaps} break
+  detailed_placement
+}
+puts "ECO: $upsized new cells given a stronger drive for slew"
 
 # HOLD OF THE NEW CONES
 # The new nets have no parasitics yet, which reads hold early. Each new or changed register whose D

@@ -474,6 +474,12 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_placement
 }
 puts "ECO: $upsized new cells given a stronger drive for slew"
+# The estimate replaced the start's extracted parasitics on every net, the clock tree's too, which
+# read the new flops' hold 28 ps better than the final extraction did (slip_q at -3.1 ps at FF, with
+# no hold buffer). The start's parasitics are read again, and only the new nets keep the estimate.
+foreach corner $corners {
+  read_spef -corner $corner $::env(START_SPEF)/[dict get {slow SS typical TT fast FF} $corner].spef
+}
 
 # HOLD OF THE NEW CONES
 # The new nets have no parasitics yet, which reads hold early. Each new or changed register whose D

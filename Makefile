@@ -84,6 +84,7 @@ TILE_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 TILE_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(ENGINE)/cdpc_engine.lef
 TILE_ENV = DESIGN=cdpc_tile SDC_FILE=flow/cdpc_tile.sdc MACRO_LEFS="$(TILE_LEFS)" \
 	SLOW_MACRO_LIBS="$(TILE_LIBS) $(ENGINE)/cdpc_engine_slow.lib" \
+	TYPICAL_MACRO_LIBS="$(TILE_LIBS) $(ENGINE)/cdpc_engine_typical.lib" \
 	FAST_MACRO_LIBS="$(TILE_LIBS) $(ENGINE)/cdpc_engine_fast.lib"
 
 # Global placement density. The engine packs a little above its utilization after scan. The top's
@@ -254,7 +255,7 @@ $(TILE)/views/cdpc_tile.lef $(TILE)/views/cdpc_tile_slow.lib $(TILE)/views/cdpc_
 	$(call run_stage,flow/views.tcl,$(TILE_ENV) CORNERS=slow TIMING_VIEW=1 LEF=$(TILE)/views/cdpc_tile.lef \
 		LIBERTY=$(TILE)/views/cdpc_tile_slow.lib SPEF=$(TILE)/views/cdpc_tile_slow.spef,4)
 
-$(TILE)/views/cdpc_tile_%.lib: $(TILE)/6_final.odb flow/views.tcl flow/cdpc_tile.sdc
+$(TILE)/views/cdpc_tile_%.lib: $(TILE)/6_final.odb flow/views.tcl flow/cdpc_tile.sdc $(ENGINE_TYPICAL)
 	$(call run_stage,flow/views.tcl,$(TILE_ENV) CORNERS=$* TIMING_VIEW=1 LIBERTY=$@ SPEF=$(@:.lib=.spef),4)
 
 $(ENGINE)/views/cdpc_engine.v $(ENGINE)/views/cdpc_engine.sdc: $(ENGINE)/6_final.odb
@@ -381,7 +382,7 @@ $(ECO)/views/cdpc_tile.lef $(ECO)/views/cdpc_tile_slow.lib $(ECO)/views/cdpc_til
 	$(call run_stage,flow/views.tcl,$(TILE_ENV) CORNERS=slow TIMING_VIEW=1 LEF=$(ECO)/views/cdpc_tile.lef \
 		LIBERTY=$(ECO)/views/cdpc_tile_slow.lib SPEF=$(ECO)/views/cdpc_tile_slow.spef,4)
 
-$(ECO)/views/cdpc_tile_%.lib: $(ECO)/6_final.odb flow/views.tcl flow/cdpc_tile.sdc
+$(ECO)/views/cdpc_tile_%.lib: $(ECO)/6_final.odb flow/views.tcl flow/cdpc_tile.sdc $(ENGINE_TYPICAL)
 	$(call run_stage,flow/views.tcl,$(TILE_ENV) CORNERS=$* TIMING_VIEW=1 LIBERTY=$@ SPEF=$(@:.lib=.spef),4)
 
 $(ECO)/views/cdpc_tile_%.sdc: $(ECO)/6_final.odb flow/mode_sdc.tcl flow/cdpc_tile.sdc

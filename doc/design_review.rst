@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working concrete cases through it. The findings and the fixes now in the specification are below. Items DR-14 to DR-18 came from a second review of the plan, which worked the stream, take and ring rules through restarts and resets. Items ECO-1 to ECO-4 came from reading the slip revision against the frozen design and its read sequencer, and items SR-1 to SR-12 from a review of the slip revision's specification that worked hub schedules through it. The slip revision's bench runs are named ``sl_*`` and are still to be run. A bench run is named by its ``+test`` argument in the tile testbench, a model test by its name in the model test script, and a flow or sign-off run by its record in runs/.
+The plan was reviewed against the requirements before design work, by working concrete cases through it. The findings and the fixes now in the specification are below. Items DR-14 to DR-18 came from a second review of the plan, which worked the stream, take and ring rules through restarts and resets. Items ECO-1 to ECO-5 came from reading the slip revision against the frozen design and its read sequencer, and items SR-1 to SR-12 from a review of the slip revision's specification that worked hub schedules through it. The slip revision's bench runs are named ``sl_*``. A bench run is named by its ``+test`` argument in the tile testbench, a model test by its name in the model test script, and a flow or sign-off run by its record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The sequencer loop's own slack was in no run record, while one SLVT AO21 at SS (about 25 ps) exceeds the top's +16.4 ps.
      - moderate
      - The slip term is a leg of the loop's existing last mux, selected by registered slip and take, and the +2 step is computed beside the +1 step from registered state. The top's worst path is in the gain multiplier, and the loop has +464.8 ps at SS on the top of runs/10.
-     - the ECO stage's loop report before the ECO (runs/13); after the ECO, not yet run
+     - the ECO stage's loop report: +465.3 ps before the ECO and +328.8 ps after it, on the base and slip tops of runs/14. Synthesis folded the registered slip into the counters' increment (eight gates from ``slip_q`` to ``block[7]``), so the slip term lengthens the loop's worst path by 136.5 ps; still open, with the top's worst path elsewhere
    * - SR-1
      - The last-frame rule did not say when k is counted. After one slip at take 10 of the last frame of a 9-block stream, a hub that counts k at the frame's start makes 56 takes, and the last (edge 1038) is served from block 9, which is never written.
      - moderate

@@ -246,7 +246,7 @@ Engine. The core is square and sized from the synthesized cell area at 52% utili
 
 Top. The four engines stand in a row along the north edge in the order X0, X1, Y0, Y1, with channels of 10.8 um, over a strip 50 um high. The core is therefore 4 x 122.69 + 3 x 10.8 = 523.2 um wide and 122.85 + 50 = 172.9 um high, 523.37 x 173.07 um on the site grid, and the die is 525.53 x 175.23 um (92,088 um2, aspect 3.0) with the same margin. The specification bounds the die at 92,100 um2 and the aspect at 2.7 to 3.3. The strip holds the buffer macros (33.6 um high) against the south edge with the gain logic above them, and the channels stay under the 12 um that the floorplan allows between engines. The long side faces south toward the hub. The south strip holds the top logic. The read sequencer sits at the middle of the south edge beside ``take`` and ``slip``. The four X buffers are placed west of it and the four Y buffers east of it, against the south edge, in pairs facing each other across a shared pin channel, so four channels serve eight macros. The gain multipliers sit beside the buffer banks where the strip's full height is free, and only round, clip and the port registers sit at the pin field. The sample pins are interleaved X and Y bit by bit in the hub's order in the middle of the south edge, and symbol pins flank them. The ring enters at the west edge and leaves at the east edge. Each engine's scan ports sit on the south edge right below the engine's own scan pins, and the top's chains, scan enable and test mode spread along the strip, clear of the pin field. Engine data pass through a register stage near each engine's pins before the long run to the buffers. The top routes signals to M7, and over the engines on M6 and M7.
 
-The base revision carries no spare cells. The slip revision's ECO places its new gates and flops on free sites of the rows next to the sequencer's registers, which the strip's low utilization leaves open (19% at the top, runs/10), and legalizes only the new cells. Its flops hang on the clock leaf nets of the sequencer's own registers and join the sequencer's scan chain.
+The base revision carries no spare cells. The slip revision's ECO places its new gates and flops on free sites of the rows next to the sequencer's registers, which the strip's low utilization leaves open (19% at the top, runs/10), and legalizes only the new cells. Its flops hang on the clock leaf nets of the sequencer's own registers and join the sequencer's scan chain. The one exception is the buffer of the ``slip`` input, which no base cell reads: it is placed at the pin, as the base's port buffers are, so that the port meets a buffer before the logic.
 
 Power
 -----

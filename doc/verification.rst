@@ -142,7 +142,7 @@ Of the tile mutants drawn, one fell in the new logic of ``block_former.v`` (the 
 The project's own checks
 ------------------------
 
-Each of these fails on a bad input kept in tests/cases/ and is run by ``make test`` unless noted.
+Each of these fails on a bad input kept in tests/cases/ and is run by ``make test`` unless noted. ``make eco-checks`` runs the scan shift, four-state (with ``--rtl`` on the slip revision's tree and ``--slip``), flat timing (``--top-run`` on the slip revision's sign-off run), latency, trace match and SLVT scripts on the slip revision as well; their figures there are in runs/14.
 
 .. list-table::
    :header-rows: 1
@@ -154,8 +154,8 @@ Each of these fails on a bad input kept in tests/cases/ and is run by ``make tes
      - the workload's port trace against the golden trace, bit for bit
      - 40,641 cycles
    * - ``scripts/latency.sh``
-     - take latency and symbol-to-sample latency from port traces
-     - 8 and 482 cycles
+     - take latency and symbol-to-sample latency from port traces; with ``--slip-test`` also the take latency on a run with slips, each take's presented word against the model's (``make eco-checks``, outside CI; with the base RTL under the slip bench it fails, as ``make eco-checks`` requires)
+     - 8 and 482 cycles; 8 on ``sl_eight`` (1,000 takes, 8 slips) on the slip revision (runs/14)
    * - ``scripts/fourstate.sh``
      - no control output unknown after reset, in Icarus
      - 1,191 core and 149 ring cycles, 0 unknown
@@ -174,6 +174,9 @@ Each of these fails on a bad input kept in tests/cases/ and is run by ``make tes
    * - ``scripts/flat_timing.sh``
      - setup and hold of the top with its four engines flat, from the sign-off runs' final netlists and extracted parasitics (one engine SPEF read under each instance), func and shift at SS and FF, beside the per-level slack; clock arrival of the top's registers, the engines' registers and the SRAMs (``make flat-timing``, outside CI; with 700 ps of extra setup uncertainty it fails, at -683.6 ps in func at SS on runs/10, its logs kept apart from the passing run's)
      - on the levels of runs/12: func setup +7.9 ps at SS and +350.3 ps at FF, hold +27.7 ps at SS and +4.1 ps at FF (``u_seq/x_raddr0_q[4]`` into the buffer macro ``u_buf_x0_odd``, an estimate on the macro's typical-only view); shift setup +5,545.2 ps at SS, hold +33.6 ps at SS and +4.1 ps at FF; clock spread across the levels 83.2 ps at SS and 63.6 ps at FF, the engines' registers 12.4 ps behind the top's on average at SS. On the pair of runs/08 and runs/10: func setup +16.4 ps at SS and +353.5 ps at FF, hold +17.2 ps at SS and +1.9 ps at FF (``u_eng_x0`` output ``out_sample[20]`` into ``u_obuf_x``); shift hold +35.1 ps at SS and +7.8 ps at FF; clock spread across the levels 70.8 ps at SS. On the pair of runs/08 and runs/09 hold missed by 0.7 ps at FF (``scan_in[1]`` into ``u_eng_x0``), from two engines' clock pins that took 163 and 148 ps edges. On the pair of runs/05 and runs/06 the misses were the top's own (func setup -25.7 ps at SS, hold -7.8 ps at FF). With the pair of runs/09 the engines' registers sat 53 ps behind the top's at SS and the spread across the levels was 145 ps; with runs/10 the engines' mean is 11.7 ps behind the top's. In shift mode OpenSTA passes no edge through a clock gate whose enable is held, so the engines' gated registers are untimed there (476 of 30,812 counted)
+   * - ``scripts/drc_windows.py``
+     - which of the die's 10 um windows a sign-off run's DRC sample checked, and whether they hold the ECO's added cells (``make eco-checks``, outside CI); with ``--require-all`` it fails on a list of the engines' origins, one of which lies in an unchecked window
+     - the 280 added cells of the slip revision lie in 14 windows, all 14 checked (runs/14)
    * - ``scripts/bumps.tcl``
      - writes the top's bump feed points for the IR check from the M9 straps (``make bumps``); it is a generator, and stops when a bump reaches no strap of its net
      - 51 bumps per rail on a 30 um checkerboard

@@ -270,3 +270,36 @@ Slack is at SS with 5% OCV and 30 ps setup uncertainty, hold at FF with 8 ps; be
      - not run
      - 278 cells added, 179 removed
      - 13-slip-eco-trial.rst
+   * - clean rebuild of the base, empty build on a fresh machine
+     - ac59ae1
+     - cdpc_engine
+     - full sign-off with --record, SIGNOFF OPEN (26 passed; goals:die_aspect)
+     - +107.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 7,736
+     - 14-release-run.rst
+   * - the same build
+     - ac59ae1
+     - cdpc_tile
+     - full sign-off with --record, SIGNOFF OPEN (26 passed; levels, goals:die_aspect); project checks passed
+     - +7.9
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 4,907
+     - 14-release-run.rst
+   * - slip ECO on that top, third pass
+     - df2a3e2
+     - cdpc_tile-eco
+     - full sign-off with --record, SIGNOFF OPEN (27 passed; levels, goals:die_aspect); slip checks and hand-off sets passed
+     - +19.2
+     - 0
+     - +3.4
+     - 0 (incremental)
+     - 0
+     - 4,918 (280 cells added, 180 removed)
+     - 14-release-run.rst

@@ -23,6 +23,14 @@ How the run was made
 Base revision
 -------------
 
+.. image:: img/tile_final_14.png
+   :width: 600
+
+.. image:: img/engine_final_14.png
+   :width: 250
+
+The base top and the engine of this build (M2 to M5), drawn by ``make pictures RUN=14``.
+
 The rebuild reproduced runs/12 to the digit: the same cell counts, slacks, power and IR, and ``--record`` left runs/signoff.csv unchanged.
 
 .. list-table::

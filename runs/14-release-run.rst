@@ -15,9 +15,9 @@ How the run was made
 --------------------
 
 - 13:13: ``make -j 3 signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder at commit ac59ae1, whose ``signoff`` target built and judged the base only. It ended at 15:45 (152 min) with every base check passed.
-- The ECO stage and the slip revision's checks and hand-off were added to ``make signoff`` while that make ran (commits e487ae1 to aed0301). No input of a base stage changed between ac59ae1 and the last commit: ``git diff`` over rtl/, flow/, designs/, signoff/, tb/ and tests/ shows only new files (``flow/mode_sdc.tcl``, ``eco/base_rtl_json.py``), the ECO's scripts and the slip revision's configuration.
-- A first final make at aed0301 was stopped once the first ECO pass's sign-off had shown its failures (below).
+- The ECO stage and the slip revision's checks and hand-off were added to ``make signoff`` while that make ran (commits e487ae1 to e29561c). No input of a base stage changed between ac59ae1 and e29561c: ``git diff`` over rtl/, flow/, designs/, tb/, tests/ and signoff/ shows only the new ``flow/mode_sdc.tcl``, the slip revision's configuration and the text of the pending rows, and the Makefile gained the slip revision's rules, the hand-off rules and a typical corner's macro views in the top's stage settings, which no base stage reads (they time the slow and fast corners only).
 - 14:52: ``make tile-eco`` in the same build, once the base top's sign-off run had written its parasitics (with ``-o`` on the base top's verdict, which the first make was still making). Its sign-off failed four checks, so the ECO stage was mended and run twice more (below).
+- 15:46: a first final make at aed0301 ran the first pass's sign-off and was stopped once that had shown its failures.
 - 17:10: ``make -j 3 signoff SIGNOFF_FLAGS=--record`` at commit df2a3e2 in the same build, after the third ECO pass: the base's results were up to date, and it ran the slip revision's sign-off, the project's checks of both revisions and the hand-off views. It stopped on the top's typical view (below), and the same command with ``-k`` at e29561c finished it at 18:18, printing SIGNOFF OPEN for all three configurations.
 
 Base revision
@@ -194,7 +194,7 @@ The first final make at df2a3e2 stopped on the top's typical view, whose stage s
 Continuous integration
 ----------------------
 
-``.ci/run`` with an empty HOME on a fresh clone at ec9b76c: 18 passed, 0 failed in 1,337 s, the slip revision's bench among them. It was run again at the release commit (below).
+``.ci/run`` with an empty HOME on a fresh clone at ec9b76c: 18 passed, 0 failed in 1,337 s, the slip revision's bench among them. Run again in the same way on a fresh clone at f4d3304, after the last change to the Makefile and the scripts: 18 passed, 0 failed in 1,331 s.
 
 What was not run
 ----------------

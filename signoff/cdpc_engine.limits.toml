@@ -29,6 +29,6 @@ max = 15100
 
 [[goal]]
 figure = "die_aspect"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 0.95
 max = 1.05

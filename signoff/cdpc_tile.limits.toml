@@ -67,6 +67,6 @@ max = 92100
 
 [[goal]]
 figure = "die_aspect"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 2.7
 max = 3.3

@@ -343,12 +343,32 @@ $(ECO)/cones.tcl: $(ECO)/synth.v $(ECO_START_SYNTH) eco/cones.py
 		> $(ECO)/cones.log
 
 # The start's parasitics come from the base top's sign-off run, which must have run first; it is an
-# order-only prerequisite, so that a later run of the base alone does not redo the ECO. Its routing
-# takes 12 threads, as the base top's does; under make -j 3 signoff only the one-thread checks run
-# beside it.
-$(ECO)/route.odb: $(ECO_START) $(ECO)/cones.tcl eco/slip.tcl flow/figures.tcl | $(TILE_VERDICT)
+# order-only prerequisite, so that a later run of the base alone does not redo the ECO. The edit
+# stage leaves the touched nets without wires, and they are routed in a scratch session with every
+# other wire held, on 12 threads as the base top's routing; under make -j 3 signoff only one-thread
+# checks run beside it. The splice puts their wires into the patched database.
+$(ECO)/patched.odb: $(ECO_START) $(ECO)/cones.tcl eco/slip.tcl flow/figures.tcl | $(TILE_VERDICT)
 	$(call run_stage,eco/slip.tcl,$(TILE_ENV) EDITS=$(ECO)/cones.tcl START_SPEF=$(ECO_START_SPEF) \
-		START_CHAINS=$(ECO_START_CHAINS) CHAIN_REPORT=$(ECO)/reports/scan_chains.rpt ROUTE_THREADS=12,12)
+		START_CHAINS=$(ECO_START_CHAINS) CHAIN_REPORT=$(ECO)/reports/scan_chains.rpt \
+		FROZEN_TABLE=$(ECO)/frozen.toml TOUCHED_NETS=$(ECO)/touched_nets.txt,4)
+
+# A held net that the new wires short against joins the routed nets, and the scratch session runs
+# again, at most three times.
+$(ECO)/touched.odb: $(ECO)/patched.odb eco/route_touched.tcl
+	rm -f $@ && cp $(ECO)/touched_nets.txt $(ECO)/routed_nets.txt
+	for attempt in 1 2 3; do \
+		$(STAGE_ENV) $(TILE_ENV) DEF=$(ECO)/patched.def TOUCHED_NETS=$(ECO)/routed_nets.txt \
+			CONFLICTS=$(ECO)/conflicts.txt HOLD_DISTANCE_UM=10 ROUTE_THREADS=12 ROUTE_ITERATIONS=8 \
+			INPUT=$< OUTPUT=$@ openroad -threads 12 -no_splash -exit eco/route_touched.tcl \
+			> $(ECO)/logs/touched_$$attempt.log 2>&1 || { tail -20 $(ECO)/logs/touched_$$attempt.log; exit 1; }; \
+		test -f $@ && break; \
+		echo >> $(ECO)/routed_nets.txt && cat $(ECO)/conflicts.txt >> $(ECO)/routed_nets.txt; \
+	done; \
+	test -f $@ || { echo "router violations against held nets after three attempts"; exit 1; }
+
+$(ECO)/route.odb: $(ECO)/patched.odb $(ECO)/touched.odb eco/splice_touched.tcl
+	$(call run_stage,eco/splice_touched.tcl,$(TILE_ENV) ROUTES=$(ECO)/touched.odb \
+		TOUCHED_NETS=$(ECO)/routed_nets.txt,4)
 
 $(ECO)/6_final.odb: $(ECO)/route.odb flow/finish.tcl flow/swap.tcl flow/figures.tcl
 	$(call run_stage,flow/finish.tcl,$(TILE_ENV),4)

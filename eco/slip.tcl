@@ -556,82 +556,6 @@ foreach name [dict keys $touched] {
 puts "ECO: [llength $added] added, [llength $removed] removed, [llength $resized] resized, [llength $moved] moved, [llength $rerouted] nets to reroute"
 global_route -end_incremental
 
-# FULL DETAILED ROUTE ON THE KEPT GUIDES
-# Every net keeps the guides of the base's global route, and the touched nets have new ones from the
-# incremental global route. On the top of runs/10, freeing only the touched nets and those of their
-# neighbours (2,654 nets) cost the router as much as the base's full routing in its first iteration
-# (2 h 15 min of processor time against 2 h 28 min), since each iteration visits every worker box of
-# the die, and it left 2,739 markers against the untouched wires (runs/13). Every signal net
-# therefore loses its wires and is routed again on its guides, as the base was routed. The clock
-# nets keep their wires, so that the frozen tree keeps its latencies, except a leaf that gained a flop.
-set freed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr freed
-  }
-}
-puts "ECO: $freed further signal nets are routed again on their guides"
-write_db [file rootname $::env(OUTPUT)]_global.odb
-
-# DETAILED ROUTE
-# A pin that the router finds without access stops it (DRT-1231), at times on a net that was not
-# touched. That net loses its wires too and is routed globally again, since its guides are gone; a
-# pin is reconnected so that the incremental router sees the net as changed.
-set_thread_count $::env(ROUTE_THREADS)
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt >= 2 || ![string match *DRT-1231* $message$text] || ![llength $pins]} {
-    error $message
-  }
-  global_route -start_incremental
-  foreach {- pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    $iterm disconnect
-    $iterm connect $net
-    lappend rerouted [$net getName]
-    puts "ECO: DRT-1231 on $pin, [$net getName] is routed again"
-  }
-  global_route -end_incremental
-}
-set markers 0
-set drc [open $reports/eco_route_drc.rpt]
-foreach line [split [read $drc] \n] {
-  if {[string match "violation type*" $line]} {
-    incr markers
-  }
-}
-close $drc
-puts "Router violations: $markers"
-if {![design_is_routed -verbose]} {
-  error "the design has unrouted nets"
-}
-check_antennas -report_file $reports/eco_antennas.rpt
-
-# FILL
-set fill {}
-foreach vt {L R SL} {
-  lappend fill FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fill
-check_placement -verbose
-global_connect
-
 # REPORT
 set report [open $reports/eco.rpt w]
 puts $report "added [llength $added]"
@@ -655,6 +579,26 @@ foreach name [lsort -unique $rerouted] {
   puts $report "  $name"
 }
 close $report
+
+# FROZEN TABLE
+# Sign-off's frozen check may pass only the cells that this stage removed and the new flops, so the
+# table is written here by name and committed; its rebuilt check holds the copy to this one.
+set names [lsort [lmap item $removed {string map {\\ ""} [lindex $item 0]}]]
+set table [open $::env(FROZEN_TABLE) w]
+puts $table "# Written by eco/slip.tcl (make tile-eco) from the ECO stage's removed cells. Do not edit."
+puts $table "\[frozen\]"
+puts $table "start = \"build/tile/6_final.odb\""
+puts $table "keep = \[\"ports\", \"pins\", \"pin_order\", \"outline\", \"clock_tree\", \"placement\"\]"
+puts $table "except = \["
+foreach name [concat [lmap flop $added_flops {string map {\\ ""} [$flop getName]}] $names] {
+  puts $table "  \"$name\","
+}
+puts $table "\]"
+puts $table "reason = \"the slip change of the read sequencer adds two flops on existing clock leaves and replaces\
+the next-state gates of the word counter, the block count, the tail flag and the read addresses by the\
+resynthesized cones; the cells named are those that the ECO removed with the old cones, placement repair\
+buffers and hold buffers inside them included\""
+close $table
 
 # SCAN CHAINS
 # The top's chains are walked from their scan inputs and reported as the stitching stage reports them.
@@ -731,4 +675,11 @@ set report [open $::env(CHAIN_REPORT) w]
 puts $report [join $lines \n]
 close $report
 
+# PATCHED DESIGN
+# The touched nets are routed in a scratch session of their own with every other wire held
+# (eco/route_touched.tcl), and their wires are spliced into this database (eco/splice_touched.tcl).
+set file [open $::env(TOUCHED_NETS) w]
+puts $file [join [lsort -unique $rerouted] \n]
+close $file
+write_def [file rootname $::env(OUTPUT)].def
 write_db $::env(OUTPUT)

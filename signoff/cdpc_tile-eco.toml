@@ -1,4 +1,4 @@
-include = ["signoff/cdpc_tile.limits.toml", "signoff/cdpc_tile.bumps.toml"]
+include = ["signoff/cdpc_tile.limits.toml", "signoff/cdpc_tile.bumps.toml", "signoff/cdpc_tile-eco.frozen.toml"]
 name = "cdpc_tile-eco"
 design = "$eco/cdpc_tile-eco.json"
 
@@ -13,12 +13,12 @@ gds = "$eco/6_final.gds"
 
 # FROZEN AGAINST THE BASE
 # The new flops are clock sinks that the base lacks, and the removed cells are the synthesized gates
-# of the sequencer's old next-state cones and the placement's repair buffers inside them.
-[frozen]
-start = "build/tile/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_seq/slip_q*", "u_seq/block_end*", "u_seq/_*_", "place3282", "place3423", "place3424", "place3426"]
-reason = "the slip change of the read sequencer adds two flops on existing clock leaves and replaces the next-state gates of the word counter, the block count, the tail flag and the read addresses by the resynthesized cones; the four place buffers are the placement stage's repair buffers inside the old cones (on block[0] and three read address nets), removed with them"
+# of the sequencer's old next-state cones with the repair buffers inside them. The ECO stage writes
+# the table with each removed cell by name (signoff/cdpc_tile-eco.frozen.toml), and the committed
+# copy must equal the one just built.
+[[rebuilt]]
+committed = "signoff/cdpc_tile-eco.frozen.toml"
+built = "$eco/frozen.toml"
 
 # ECO SIZE
 [[goal]]

@@ -1,0 +1,282 @@
+# LIBRARIES
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+
+# CELL TIMING
+# The global router keeps a clock net to the clock layers only where no register clock pin is on it,
+# and it finds those pins from Liberty, so one corner's cells are read.
+source $platform/liberty_suppressions.tcl
+foreach vt {L R SL} {
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_$release
+  }
+}
+foreach lib $::env(SLOW_MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# DESIGN
+# The design is read from DEF. An .odb keeps the guides of every net, and the router stopped on those of
+# the held nets (DRT-0218) once they were special.
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set reports [file join [file dirname $::env(OUTPUT)] reports]
+file mkdir $reports
+
+# TOUCHED NETS
+set touched {}
+set names [open $::env(TOUCHED_NETS)]
+foreach name [split [read $names] \n] {
+  set name [string trim $name]
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set name [string map {[ \\[ ] \\]} $name]
+    set net [$block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    error "touched net $name is not in the design"
+  }
+  if {[$net isSpecial]} {
+    error "touched net $name is a special net"
+  }
+  dict set touched $name 1
+}
+close $names
+puts "Touched nets: [dict size $touched]"
+
+# TOUCHED WIRES
+set cleared 0
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+if {$cleared} {
+  puts "Touched nets that still had wires, now cleared: $cleared"
+}
+
+# ROUTING LAYERS
+set top_layer $::env(TOP_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# GLOBAL ROUTE
+# The global router counts other nets' wires against its capacity only while they are ordinary wires.
+# Made special first, they left the engine's M2 its full 459,949 resources instead of 232,793, so the
+# touched nets are routed globally before the held nets are made special.
+global_route -congestion_report_file $reports/touched_congestion.rpt -verbose
+
+# NEAR REGION
+# A held wire far from every touched net's guides cannot meet the new wires, and its shapes only cost
+# the router memory (over 12 GB on the engine with all of them), so only shapes within
+# HOLD_DISTANCE_UM of a guide are held. The splice copies only the touched nets' wires, so the design
+# keeps the rest.
+set margin [expr {int($::env(HOLD_DISTANCE_UM) * [$block getDbUnitsPerMicron])}]
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+set near {}
+foreach name [dict keys $touched] {
+  foreach guide [[$block findNet $name] getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
+      for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
+        dict set near $x,$y 1
+      }
+    }
+  }
+}
+puts "Near region: [dict size $near] bins of 10 um"
+
+proc is_near {x1 y1 x2 y2} {
+  global near bin
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+      if {[dict exists $near $x,$y]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc held_box {swire layer x1 y1 x2 y2} {
+  if {![is_near $x1 $y1 $x2 $y2]} {
+    return 0
+  }
+  odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+  return 1
+}
+
+# HELD WIRES AS SPECIAL WIRES
+# Every other net becomes special, its wires special shapes, so that neither router routes it or moves
+# them. Wires marked FIXED stalled the router. Each path segment becomes a rectangle with the same
+# extensions, and each via stays a via at its point. The decoder's getRect takes output arguments that
+# Tcl cannot pass, so a patch's four offsets are read from the wire's data after its opcode.
+proc via_layer {via layer} {
+  if {[[$via getBottomLayer] getName] eq [$layer getName]} {
+    return [$via getTopLayer]
+  }
+  return [$via getBottomLayer]
+}
+
+set opcodes {}
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+  dict set opcodes [set ::odb::dbWireDecoder_$name] $name
+}
+
+proc hold_net {net} {
+  global opcodes
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set width 0
+  set last {}
+  set shapes 0
+  while {[set opcode [dict get $opcodes [$decoder next]]] ne "END_DECODE"} {
+    switch $opcode {
+      PATH - JUNCTION - SHORT - VWIRE {
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+        set last {}
+        if {$opcode eq "JUNCTION"} {
+          set last [concat [$wire getCoord [$decoder getJunctionValue]] -1]
+        }
+      }
+      RULE {
+        set width [[$decoder getRule] getWidth]
+      }
+      POINT - POINT_EXT {
+        if {$opcode eq "POINT"} {
+          set point [concat [$decoder getPoint] -1]
+        } else {
+          set point [$decoder getPoint_ext]
+        }
+        if {[llength $last]} {
+          lassign $last x1 y1 ext1
+          lassign $point x2 y2 ext2
+          set half [expr {$width / 2}]
+          if {$ext1 < 0} {
+            set ext1 $half
+          }
+          if {$ext2 < 0} {
+            set ext2 $half
+          }
+          if {$x1 > $x2 || $y1 > $y2} {
+            lassign [list $x2 $y2 $ext2 $x1 $y1 $ext1] x1 y1 ext1 x2 y2 ext2
+          }
+          if {$y1 == $y2} {
+            incr shapes [held_box $swire $layer [expr {$x1 - $ext1}] [expr {$y1 - $half}] \
+              [expr {$x2 + $ext2}] [expr {$y2 + $half}]]
+          } else {
+            incr shapes [held_box $swire $layer [expr {$x1 - $half}] [expr {$y1 - $ext1}] \
+              [expr {$x2 + $half}] [expr {$y2 + $ext2}]]
+          }
+        }
+        set last $point
+      }
+      VIA - TECH_VIA {
+        if {$opcode eq "VIA"} {
+          set via [$decoder getVia]
+        } else {
+          set via [$decoder getTechVia]
+        }
+        lassign $last x y
+        if {[is_near $x $y $x $y]} {
+          odb::dbSBox_create $swire $via $x $y NONE
+          incr shapes
+        }
+        set layer [via_layer $via $layer]
+        set width [$layer getWidth]
+        set last [list $x $y -1]
+      }
+      RECT {
+        set index [$decoder getJunctionId]
+        lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] left bottom right top
+        lassign $last x y
+        incr shapes [held_box $swire $layer [expr {$x + $left}] [expr {$y + $bottom}] \
+          [expr {$x + $right}] [expr {$y + $top}]]
+      }
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  return $shapes
+}
+
+set held 0
+set held_shapes 0
+set bare 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  if {[$net getWire] eq "NULL"} {
+    $net setSpecial
+    incr bare
+    continue
+  }
+  set shapes [hold_net $net]
+  incr held_shapes $shapes
+  incr held [expr {$shapes > 0}]
+}
+puts "Held nets: $held with $held_shapes special shapes near the touched nets; $bare without wires"
+
+# DETAILED ROUTE
+# The router's result depends on its thread count, so the count is pinned. Held wires cannot move, so
+# a marker against one stays: after a few iterations the held nets in markers are listed, and the
+# stage runs again with them among the nets to route.
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $reports/touched_route_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+set markers 0
+set conflicts {}
+set drc [open $reports/touched_route_drc.rpt]
+foreach line [split [read $drc] \n] {
+  if {[string match "violation type*" $line]} {
+    incr markers
+  }
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    set name [string range $source 4 end]
+    if {[$block findNet $name] eq "NULL"} {
+      set name [string map {\\ ""} $name]
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set conflicts $name 1
+    }
+  }
+}
+close $drc
+puts "Router violations: $markers, held nets in them: [dict size $conflicts]"
+set file [open $::env(CONFLICTS) w]
+puts -nonewline $file [join [dict keys $conflicts] \n]
+close $file
+if {$markers} {
+  if {![dict size $conflicts]} {
+    error "$markers router violations, none against a held net"
+  }
+  puts "Held nets to route as well: [join [dict keys $conflicts]]"
+  exit
+}
+
+# UNROUTED TOUCHED NETS
+set unrouted {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted] || ![design_is_routed -verbose]} {
+  error "unrouted touched nets: [llength $unrouted] ([lrange $unrouted 0 9])"
+}
+
+write_db $::env(OUTPUT)

@@ -97,15 +97,18 @@ ENGINE_ENV += TOP_LAYER=M5
 TILE_ENV += TOP_LAYER=M7
 
 # Repair margins (flow/margins.tcl). The engine met sign-off on the defaults. The top's repairs at
-# estimated parasitics came out 28 ps short of setup (41 ps on a scan output's long wire), 15 ps short
-# of hold and 20 pins over the slew limit once extracted, and four ring registers far from their clock
-# leaf saw 77 ps at the typical corner (runs/06). With a slew margin of 20%, six BUFx2 drivers of
-# configuration data that cross two engines still came out up to 12% over the limit (runs/08).
-# The hold margin of 25 ps puts a buffer on four of five scan hops (3,503 at the tree, runs/10). A
-# margin of 10 ps left 904 at the tree, but the routing stage's setup repair after its second global
-# route then took 23 ps of hold back, and the top ended 29.3 ps short at FF (runs/12), so 25 stays
-# until the routing stage repairs hold after its last setup repair.
-TILE_ENV += SETUP_MARGIN=40 HOLD_MARGIN=25 SLEW_MARGIN=30 CLOCK_PIN_SLEW=65
+# estimated parasitics came out 28 ps short of setup (41 ps on a scan output's long wire) and 20 pins
+# over the slew limit once extracted, and four ring registers far from their clock leaf saw 77 ps at
+# the typical corner (runs/06). With a slew margin of 20%, six BUFx2 drivers of configuration data
+# that cross two engines still came out up to 12% over the limit (runs/08).
+# Hold is repaired at the tree and again after the routing stage's last setup repair, each margin from
+# what that stage's estimate loses by extraction on the top of runs/15 (runs/16). From global route, a
+# scan input lost at most 7.4 ps in 99 of 100 cases, a register's D 10.6 ps and a buffer macro's input
+# 17.5 ps (28 ps in a trial with fewer buffers). The routing stage repairs whatever the tree leaves,
+# so the tree's margins only need to keep the routing stage's work small. A single margin of 25 ps put
+# a buffer on four of five scan hops (3,690 at the tree).
+TILE_ENV += SETUP_MARGIN=40 SLEW_MARGIN=30 CLOCK_PIN_SLEW=65 HOLD_MARGIN=15 SCAN_HOLD_MARGIN=4 \
+	ROUTE_HOLD_MARGIN=15 ROUTE_SCAN_HOLD_MARGIN=7
 
 $(ENGINE)/floorplan.odb: $(ENGINE)/synth.v flow/engine/floorplan.tcl flow/open.tcl
 	$(call run_stage,flow/engine/floorplan.tcl,$(ENGINE_ENV),8)

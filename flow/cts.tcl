@@ -168,17 +168,8 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
 
 # HOLD REPAIR
-# SLVT is barred from the hold buffers, which only add delay, to keep the SLVT share down. The margin
-# covers the step from estimated to extracted parasitics.
-set slvt {}
-foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
-  if {![get_property $cell dont_use]} {
-    lappend slvt $cell
-  }
-}
-set_dont_use $slvt
-repair_timing -hold -hold_margin $::hold_margin
-unset_dont_use $slvt
+# The margin covers the step from estimated to extracted parasitics.
+repair_hold $::hold_margin $::scan_hold_margin
 
 # DETAILED PLACEMENT
 detailed_placement

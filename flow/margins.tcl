@@ -12,7 +12,13 @@ set ::setup_margin [margin SETUP_MARGIN 0]
 set ::hold_margin [margin HOLD_MARGIN 10]
 set ::slew_margin [margin SLEW_MARGIN 0]
 set ::clock_pin_slew [margin CLOCK_PIN_SLEW 0]
+set ::scan_hold_margin [margin SCAN_HOLD_MARGIN $::hold_margin]
+set ::route_hold_margin [margin ROUTE_HOLD_MARGIN ""]
+set ::route_scan_hold_margin [margin ROUTE_SCAN_HOLD_MARGIN $::route_hold_margin]
 puts "Margins: setup $::setup_margin ps, hold $::hold_margin ps, slew $::slew_margin %, clock pins [expr {$::clock_pin_slew > 0 ? "$::clock_pin_slew ps" : "unchecked"}]"
+if {$::scan_hold_margin != $::hold_margin || $::route_hold_margin ne ""} {
+  puts "Hold margins: tree $::hold_margin ps, scan inputs $::scan_hold_margin ps; routing [expr {$::route_hold_margin eq "" ? "as the tree, before the port step" : "$::route_hold_margin ps, scan inputs $::route_scan_hold_margin ps, after the last setup repair"}]"
+}
 
 # CLOCK PINS OVER THE SLEW LIMIT
 # Sign-off allows 60 ps at a register's clock pin at the typical corner, about 80 ps at the slow one,
@@ -64,4 +70,29 @@ proc split_slow_clock_leaves {} {
     incr split
   }
   return $split
+}
+
+# HOLD REPAIR
+# SLVT is barred from the hold buffers, which only add delay, to keep the SLVT share down. A scan
+# input whose margin is below the others' is held out of the first pass by a hold false path that
+# lives only in this session, and the second pass repairs every endpoint to the lower margin. The
+# sign-off SDC has no such exception.
+proc repair_hold {margin scan_margin {setup_margin 0}} {
+  set slvt {}
+  foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
+    if {![get_property $cell dont_use]} {
+      lappend slvt $cell
+    }
+  }
+  set_dont_use $slvt
+  if {$scan_margin < $margin} {
+    set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI"]
+    puts "Hold repair: [llength $scan_inputs] scan inputs held out to $scan_margin ps, the rest to $margin ps"
+    set_false_path -hold -to $scan_inputs
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
+    unset_path_exceptions -hold -to $scan_inputs
+    set margin $scan_margin
+  }
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
+  unset_dont_use $slvt
 }

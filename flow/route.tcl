@@ -31,15 +31,9 @@ if {[split_slow_clock_leaves]} {
 }
 repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin
 repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
-set slvt {}
-foreach cell [get_lib_cells */*_ASAP7_75t_SL] {
-  if {![get_property $cell dont_use]} {
-    lappend slvt $cell
-  }
+if {$::route_hold_margin eq ""} {
+  repair_hold $::hold_margin $::scan_hold_margin
 }
-set_dont_use $slvt
-repair_timing -hold -hold_margin $::hold_margin
-unset_dont_use $slvt
 detailed_placement
 
 # PORT HOLD
@@ -83,6 +77,21 @@ if {[sta::worst_slack_cmd max] * 1e12 < $::setup_margin} {
   detailed_placement
   check_placement -verbose
   global_route -congestion_report_file $reports/congestion_final.rpt -verbose
+}
+
+# HOLD ON THE LAST ROUTE
+# Setup repair swaps cells to faster Vt and takes hold back, 23 ps at the top with a 10 ps margin
+# (runs/12), so where the level sets a routing hold margin, hold is repaired after the last setup
+# repair, and the margin covers only the step from this estimate to extraction. Buffers that would
+# take setup under its margin are left out. Only the nets that the buffers change are routed again: a
+# fresh global route moved the top's worst setup path by 43 ps.
+if {$::route_hold_margin ne ""} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_hold $::route_hold_margin $::route_scan_hold_margin $::setup_margin
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt -verbose
 }
 
 # ANTENNAS

@@ -6,6 +6,7 @@ cdpc_engine,bench_symbols_per_kcycle,875
 cdpc_engine,cell_area_um2,7736.44
 cdpc_engine,core_area_um2,14546.5
 cdpc_engine,die_area_um2,15072.2
+cdpc_engine,die_aspect,0.998681
 cdpc_engine,excepted_endpoints,0
 cdpc_engine,exceptions,1
 cdpc_engine,hold_slack_ns,0.007095
@@ -22,6 +23,7 @@ cdpc_tile,bench_symbols_per_kcycle,875
 cdpc_tile,cell_area_um2,4906.68
 cdpc_tile,core_area_um2,90579.3
 cdpc_tile,die_area_um2,92088.3
+cdpc_tile,die_aspect,2.99908
 cdpc_tile,excepted_endpoints,1186
 cdpc_tile,exceptions,7
 cdpc_tile,hold_slack_ns,0.004118
@@ -39,6 +41,7 @@ cdpc_tile-eco,bench_symbols_per_kcycle,875
 cdpc_tile-eco,cell_area_um2,4918.15
 cdpc_tile-eco,core_area_um2,90579.3
 cdpc_tile-eco,die_area_um2,92088.3
+cdpc_tile-eco,die_aspect,2.99908
 cdpc_tile-eco,eco_cells,280
 cdpc_tile-eco,excepted_endpoints,1190
 cdpc_tile-eco,exceptions,7

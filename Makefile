@@ -103,12 +103,14 @@ TILE_ENV += TOP_LAYER=M7
 # that cross two engines still came out up to 12% over the limit (runs/08).
 # Hold is repaired at the tree and again after the routing stage's last setup repair, each margin from
 # what that stage's estimate loses by extraction on the top of runs/15 (runs/16). From global route, a
-# scan input lost at most 7.4 ps in 99 of 100 cases, a register's D 10.6 ps and a buffer macro's input
-# 17.5 ps (28 ps in a trial with fewer buffers). The routing stage repairs whatever the tree leaves,
-# so the tree's margins only need to keep the routing stage's work small. A single margin of 25 ps put
-# a buffer on four of five scan hops (3,690 at the tree).
+# scan input lost at most 7.4 ps in 99 of 100 cases and a register's D 10.6 ps. A buffer macro's input
+# lost 17.5 ps, but few lie near the margin, and the final stage's Vt swaps mended the five that came
+# out short (+0.9 ps); a routing margin of 15 ps bought 1.1 ps of hold for 56 more buffers and 6.6 ps
+# of setup. The tree's margins only keep the routing stage's work small: a tree margin of 10 ps left
+# more to routing (1,220 buffers in all) and cost 21 ps of setup at global route. A single margin of
+# 25 ps put a buffer on four of five scan hops (3,690 at the tree).
 TILE_ENV += SETUP_MARGIN=40 SLEW_MARGIN=30 CLOCK_PIN_SLEW=65 HOLD_MARGIN=15 SCAN_HOLD_MARGIN=4 \
-	ROUTE_HOLD_MARGIN=15 ROUTE_SCAN_HOLD_MARGIN=7
+	ROUTE_HOLD_MARGIN=12 ROUTE_SCAN_HOLD_MARGIN=7
 
 $(ENGINE)/floorplan.odb: $(ENGINE)/synth.v flow/engine/floorplan.tcl flow/open.tcl
 	$(call run_stage,flow/engine/floorplan.tcl,$(ENGINE_ENV),8)

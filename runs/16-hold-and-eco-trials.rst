@@ -1,0 +1,186 @@
+Hold repair at the top and the slip ECO's own routing: trials
+=============================================================
+
+These trials prepare release 1.1: fewer hold buffers at the top, and a slip ECO that routes only its own nets. They ran on the build of runs/15 (release 1.0.1), whose engine and top up to scan stitching they reuse unchanged, in folders of their own. Nothing here is signed off; the figures are the flow's own, from its extraction at the final stage (which read the same slack as sign-off on the top of runs/15: +7.9 ps setup, +4.1 ps hold). Release 1.1 needs a clean build with these changes and its sign-off, which this session did not run.
+
+Hold buffers at the top
+-----------------------
+
+The top of runs/15 carries the buffers of runs/12 and runs/14: the tree stage inserted 3,690 and the routing stage 253 (3,943 in the logs), and the final database holds 3,761 cells named ``hold*`` (``scripts/hold_buffers.tcl``), the difference being buffers that later repairs removed.
+
+Where the slack goes
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_slack.tcl`` dumped the hold slack at FF of every endpoint under 60 ps, at the tree stage's estimate (after its repair), at a global route of the routing stage's database and with the final extraction; ``scripts/hold_loss.py`` gives what each endpoint lost between two dumps. The global-route dump routes the database again from scratch, so it adds the spread of one global route to another. Losses on the top of runs/15, by path class, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Global route to extraction, p90 / p99 / max
+     - Tree to extraction, p99 / max
+   * - scan flop to the next flop's SI
+     - 2,871
+     - 2.7 / 7.4 / 12.1
+     - 16.1 / 27.6
+   * - flop to D
+     - 1,359
+     - 3.2 / 10.6 / 16.1
+     - 16.3 / 21.9
+   * - flop to the buffer macros' inputs
+     - 588
+     - 6.9 / 17.5 / 20.8
+     - 22.2 / 26.6
+   * - into the engines (35 endpoints, slack far above the margin)
+     - 22
+     - 21.6 / 27.0 / 27.0
+     - 17.4 / 17.4
+
+The tree stage, before its repair, had 3,000 endpoints under the 25 ps margin, 2,243 of them scan hops. Under 4 ps there were 72 scan hops, under 10 ps 231. Every one of the 369 scan hops under 12 ps ran between two different clock leaves, and so did the 310 under 12 ps at global route in the second trial: a hop within one leaf, with about 30 ps of clock-to-QN against an SI hold of 5 to 15 ps at the top's clock edges, needs no buffer. A chain order that keeps hops within a leaf would remove most of the scan hops' remaining buffers; it was not tried, since the chains are stitched before the tree exists.
+
+Changes
+~~~~~~~
+
+- The margins are set per class: scan inputs get their own margin, below the rest, in a repair whose first pass holds them out by a hold false path that exists only in the flow session (``repair_hold`` in ``flow/margins.tcl``). The sign-off SDC has no such exception.
+- Where a level sets a routing margin, the routing stage repairs hold after its last setup repair, and routes only the nets that the new buffers change (incremental global route). A fresh global route after the hold repair moved the top's worst setup path from +42.1 to -1.2 ps at global route in the first trial, and hold to -6.1 ps.
+- Hold repair at the routing stage keeps setup above its margin of 40 ps. The engine sets no routing margin and keeps its flow as before.
+
+Runs
+~~~~
+
+Each trial started from the stitched top of runs/15, with the engine's views of that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree margins (other / scan), ps
+     - Routing margins, ps
+     - Hold buffers inserted (tree + routing + port step)
+     - Global route, setup / hold
+     - Final, setup / hold (after Vt swaps)
+   * - runs/15
+     - 25 / 25
+     - 25, before the port step and the last setup repair
+     - 3,690 + 253 + 0 = 3,943
+     - +27.9 / +5.6
+     - +7.9 / -1.1 (+4.1 after 2 swaps)
+   * - trial 1
+     - 15 / 4
+     - 10 / 4, fresh global route after the repair
+     - 916 + 101 + 45
+     - -1.2 / -6.1
+     - not routed
+   * - trial 2
+     - 15 / 4
+     - 10 / 4, incremental global route
+     - 916 + 101 + 45 = 1,062
+     - +34.7 / +4.0
+     - +13.3 / -5.3 (+0.6 after 11 swaps)
+   * - trial 3
+     - 15 / 4
+     - 12 / 7
+     - 916 + 192 + 45 = 1,153
+     - +34.7 / +7.1
+     - +13.0 / -3.3 (+0.9 after 5 swaps)
+   * - trial 4
+     - 15 / 4
+     - 15 / 7
+     - 916 + 248 + 45 = 1,209
+     - +34.7 / +7.1
+     - +6.4 / -0.9 (+2.0 after 5 swaps)
+   * - trial 5
+     - 10 / 4
+     - 15 / 7
+     - 783 + 368 + 69 = 1,220
+     - +13.7 / +7.2
+     - not routed
+
+In trials 2 and 3 the endpoints that missed before the swaps were inputs of the buffer macros and scan hops. On ``u_buf_x1_odd/u_macro/raddr_in[5]`` in trial 3, global routing read +9.8 ps and extraction +0.9 ps after swaps: the launching flop's clock came 19.5 ps earlier once extracted and the macro's clock 14.3 ps earlier, and the data path lost 5.5 ps. The buffer macros' inputs lose up to 28 ps from global route to extraction in 1 of 100 cases. A routing margin of 15 ps outside the scan inputs (trial 4) added 56 buffers, took the miss before the swaps from -3.3 to -0.9 ps and the end from +0.9 to +2.0 ps, and cost 6.6 ps of setup (+6.4 ps, under the base's +7.9). A lower tree margin (trial 5) only moved repairs to the routing stage, with more buffers in all and 21 ps less setup at global route. The flow keeps the margins of trial 3 (tree 15 and 4 ps, routing 12 and 7 ps): it meets the buffer target with setup to spare, and its hold rests on the final stage's Vt swaps by about 1 ps.
+
+.. list-table:: Hold buffers by driver-to-load class, final databases
+   :header-rows: 1
+
+   * - Driver to load
+     - runs/15 (chains / buffers)
+     - trial 3 (chains / buffers)
+   * - scan flop QN to the next flop's SI
+     - 2,015 / 2,333
+     - 161 / 184
+   * - scan flop QN to SI and to logic
+     - 314 / 545
+     - 0 / 0
+   * - logic to logic
+     - 178 / 203
+     - 155 / 162
+   * - logic to buffer macro inputs
+     - 155 / 155
+     - 121 / 121
+   * - input ports to logic
+     - 38 / 133
+     - 37 / 114
+   * - logic to D
+     - 40 / 102
+     - 37 / 115
+   * - other (engine pins and the rest)
+     - 133 / 290
+     - 111 / 147
+   * - total
+     - 2,873 / 3,761
+     - 622 / 843
+
+.. list-table:: The top before and after (flow's extraction)
+   :header-rows: 1
+
+   * - Figure
+     - runs/15
+     - trial 3
+   * - placed cells
+     - 37,682
+     - 34,896
+   * - standard cell area
+     - 4,906.7 um2
+     - 4,703.1 um2
+   * - setup at SS / hold at FF
+     - +7.9 / +4.1 ps
+     - +13.0 / +0.9 ps
+   * - SLVT cells
+     - 133
+     - 171
+
+Power at TT and IR drop were not run on the trials; they need the sign-off command on a full build.
+
+The slip ECO's own routing
+--------------------------
+
+In runs/14 and runs/15 the ECO stage destroyed the wires of every signal net and routed the top again on its guides (365 touched nets and 37,139 more, 21 to 25 min on 12 threads, 20 GB), because with only the touched nets free the router could not move the untouched wires out of the new cells' way (runs/13). The stage now follows the method in the sign-off command's notes on ECOs:
+
+- The edit stage (``eco/slip.tcl``) ends with the touched nets unrouted and writes the patched database and its DEF.
+- A scratch session (``eco/route_touched.tcl``) reads that DEF, routes the touched nets globally, then makes every other net special, with its wire shapes as special wires, keeping only shapes within 10 um of a touched net's guides, and routes the touched nets in detail.
+- A held net that appears in a router marker joins the nets to route, and the session runs again (at most three times).
+- ``eco/splice_touched.tcl`` copies the new wires into the patched database, with their vias, and fills.
+
+On the top of runs/15, with the same edits as runs/14 (280 cells added, 180 removed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - edits
+     - 2 min 46 s; 365 touched nets
+   * - scratch session 1 (8 iterations, 12 threads)
+     - 7 min 45 s, 13.2 GB; 13 markers, all M2 shorts between new nets and held wires that run over the new cells' pins
+   * - scratch session 2, the 13 held nets added (378 nets)
+     - 4 min 26 s, 7.8 GB; 0 markers
+   * - splice and fill
+     - 22 s; 378 nets, no new via; 0 antenna violations
+   * - final stage
+     - setup +9.4 ps at SS, hold +5.0 ps at FF, no Vt swap
+   * - ``signoff run signoff/cdpc_tile-eco.toml --only frozen,goals,rebuilt``
+     - frozen PASS, 7 of 7 items (no name of the table that matches no change); ``nets_rerouted`` 558; eco_cells 280; the frozen table equals the built one
+
+The 558 nets are the 98 existing nets whose wires changed, the 280 new nets and the 180 nets that went with the removed cells. A comparison of the two DEFs found no changed wire outside the 378 routed nets. The frozen table now names each removed cell (182 names with the two flops), written by the ECO stage into ``signoff/cdpc_tile-eco.frozen.toml``; a ``[[rebuilt]]`` entry holds the committed copy to the built one.
+
+Not run in these trials: the ECO on a top built with the new hold margins, the slip revision's full sign-off and checks on the partial routing (only the frozen, goals and rebuilt checks above), power and IR, and any DRC.

@@ -248,7 +248,7 @@ In the base revision ``slip`` reaches no cell, so the hub may drive it or tie it
 Replaying the ECO
 -----------------
 
-The slip revision is an ECO on the routed base top, and the frozen RTL and scripts stay as they are, so make still rebuilds the base. ``make tile-eco`` applies the patches in eco/ to a copy of the RTL, synthesizes the copy, derives the changed next-state cones of the sequencer's registers from the two netlists and runs the ECO script on ``build/tile/6_final.odb``. The new cells go on free sites next to the sequencer's registers and only they are legalized; the buffer of the ``slip`` input, which no base cell reads, goes to the pin. A new cell whose output slew at placement is over 80% of the kit's limit takes the next stronger cell of its function, and a new or changed register under the hold margin at FF gets hold buffers, timed on the base's extracted parasitics. The new flops take the clock leaf of the nearest sequencer register and join that register's scan chain right after it, so the chain grows by two flops and keeps its inversion. The nets that the edit touched get new guides by incremental global routing, and every other net keeps the guides of the base's global route. Every signal net then loses its wires and is routed again on those guides, because a router started against the base's fixed wires took as long as a full routing and left thousands of markers around the new cells (runs/13). The clock nets keep their wires, except the leaf that gains the two flops, so the tree keeps its latencies. The sign-off configuration's frozen table holds the ports, pins, pin order, outline, clock tree and placement to the base, and its goal caps the cells added or moved at 300. On the base of runs/14 the stage added 280 cells and removed 180, moved none, and the slip revision's sign-off gave SIGNOFF OPEN on the same two items as the base top, with setup +19.2 ps at SS and hold +3.4 ps at FF (runs/14).
+The slip revision is an ECO on the routed base top, and the frozen RTL and scripts stay as they are, so make still rebuilds the base. ``make tile-eco`` applies the patches in eco/ to a copy of the RTL, synthesizes the copy, derives the changed next-state cones of the sequencer's registers from the two netlists and runs the ECO script on ``build/tile/6_final.odb``. The new cells go on free sites next to the sequencer's registers and only they are legalized; the buffer of the ``slip`` input, which no base cell reads, goes to the pin. A new cell whose output slew at placement is over 80% of the kit's limit takes the next stronger cell of its function, and a new or changed register under the hold margin at FF gets hold buffers, timed on the base's extracted parasitics. The new flops take the clock leaf of the nearest sequencer register and join that register's scan chain right after it, so the chain grows by two flops and keeps its inversion. The edit stage then writes the patched database with the touched nets unrouted. A scratch session reads its DEF, routes the touched nets globally, turns every other net into a special net whose wire shapes near the touched nets are held, and routes the touched nets in detail; a held net that the router reports in a marker (an M2 wire over a new cell's pin, say) joins the nets to route and the session runs again. The new wires are then spliced into the patched database, which is filled. Every other wire, the clock tree's included, stays as the base has it; the leaf that gains the two flops is a touched net. The sign-off configuration's frozen table holds the ports, pins, pin order, outline, clock tree and placement to the base, names each removed cell (the table is written by the ECO stage and its committed copy is checked against it), and its goal caps the cells added or moved at 300. On the base of runs/15 the stage added 280 cells, removed 180 and moved none, routed 378 nets (365 touched and 13 held nets that shorted the new pins), and the frozen check read 558 nets rerouted, the 180 nets of the removed cells included (runs/16). Release 1.0.1's slip revision was made before this change: its ECO routed every signal net again on the base's guides and signed off with setup +19.2 ps at SS and hold +3.4 ps at FF (runs/15).
 
 Known limits
 ------------
@@ -257,7 +257,6 @@ Known limits
 - The macros have no layout in the kit, so they are empty in both levels' GDS, and the chip's own macro layouts must be merged in.
 - Hold at SS on the engines' outputs rests on flat timing, and the flat hold margin at FF is +4.1 ps (runs/12).
 - In shift, the timer passes no edge through a clock gate whose enable is held, so the engines' gated registers are not timed there (476 of 30,812 in flat timing, runs/10).
-- The sign-off DRC run covers 191 of the top's 954 windows, and markers in the 19 rules that stock blocks also break are not judged (runs/12). In the slip revision every window that holds an ECO cell was among those checked, but every signal net was routed again, and the deck judged the new wires of the checked windows only (runs/14).
+- The sign-off DRC run covers 191 of the top's 954 windows, and markers in the 19 rules that stock blocks also break are not judged (runs/12). In release 1.0.1's slip revision every window that holds an ECO cell was among those checked, but every signal net was routed again, and the deck judged the new wires of the checked windows only (runs/15).
 - The slip revision's sequencer loop has +328.8 ps at SS against +465.3 ps in the base: the slip term lengthens the loop's worst path (runs/14).
-- No single clean rebuild at one commit has given the current figures: the build of runs/12 started from an empty folder, and its top was rebuilt from the tree stage after two fixes to the final stage.
-- The design is not signed off. The README gives the state of each level.
+- Release 1.0.1 is signed off at commit 36db332 (runs/15). The flow after it (hold repair by path class at the top, the ECO's own routing) has run only in trials (runs/16); the README gives the state of each level.

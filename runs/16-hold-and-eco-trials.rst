@@ -149,7 +149,31 @@ In trials 2 and 3 the endpoints that missed before the swaps were inputs of the 
      - 133
      - 171
 
-Power at TT and IR drop were not run on the trials; they need the sign-off command on a full build.
+The sign-off command's timing, clock, power and IR checks on trial 3's top (``signoff run signoff/cdpc_tile.toml --only parasitics,slack,clocks,electrical,power,ir``, in a folder of its own with the engine of runs/15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - runs/15 (full sign-off)
+     - trial 3
+   * - setup at SS / hold at FF
+     - +7.9 / +4.1 ps
+     - +13.0 / +0.9 ps (``u_seq/x_raddr1_q[5]`` into ``u_buf_x1_odd/u_macro``)
+   * - power at TT (estimate)
+     - 323.11 mW
+     - 322.65 mW
+   * - IR drop, VDD / VSS
+     - 1.665% / 2.152%
+     - 1.664% / 2.152%
+   * - clock skew / mean insertion at SS
+     - 62.1 / 448.3 ps
+     - 71.6 / 446.2 ps
+   * - verdict of the checks run
+     - PASS
+     - FAIL on ``clocks``: 63.0 ps at TT (at most 60) on ``u_ring/frame_addr[5]``'s clock pin
+
+The clock pin that fails hangs alone on ``net5072``, a CLOCK net that the placement's long-wire repair buffer ``max_length5073`` (BUFx12f, SLVT) drives 90 um from the ring clock's leaf. Both tops have it; in runs/15 the router took it up to M4 to M6 (43.3 ps at SS, flow's extraction), in trial 3 it stayed on M2 and M3 (18 and 11 segments, 66.6 ps at SS), while global routing estimated 43.0 ps in trial 3, under the routing stage's clock pin bound of 65 ps. This must be mended before release 1.1's build, for instance by a clock net's own layer range or a split of long clock leaves by length rather than by the estimated slew. Electrical, slack and power passed.
 
 The slip ECO's own routing
 --------------------------

@@ -303,3 +303,58 @@ Slack is at SS with 5% OCV and 30 ps setup uncertainty, hold at FF with 8 ps; be
      - 0
      - 4,918 (280 cells added, 180 removed)
      - 14-release-run.rst
+   * - release 1.0.1 build from an empty folder
+     - 36db332
+     - cdpc_engine
+     - full sign-off with --record, SIGNOFF PASS (27 passed); --release SIGNOFF PASS (29 passed)
+     - +107.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 7,736
+     - 15-release-1.0.1.rst
+   * - the same build
+     - 36db332
+     - cdpc_tile
+     - full sign-off with --record, SIGNOFF PASS (28 passed); --release SIGNOFF PASS (30 passed); project checks passed
+     - +7.9
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 4,907
+     - 15-release-1.0.1.rst
+   * - slip ECO on that top, in the same make
+     - 36db332
+     - cdpc_tile-eco
+     - full sign-off with --record, SIGNOFF PASS (30 passed); --release SIGNOFF PASS (31 passed); slip checks and hand-off sets passed
+     - +19.2
+     - 0
+     - +3.4
+     - 0 (incremental)
+     - 0
+     - 4,918 (280 cells added, 180 removed)
+     - 15-release-1.0.1.rst
+   * - top with hold repair by class after the last setup repair, trial 3 (routing margins 12 and 7)
+     - 048887d (its flow, routing margins 12 and 7 set for the trial)
+     - cdpc_tile
+     - final stage, flow's extraction; not signed off
+     - +13.0
+     - 0
+     - +0.9 (after 5 Vt swaps)
+     - 0
+     - 0 router markers
+     - 4,703
+     - 16-hold-and-eco-trials.rst
+   * - slip ECO with only its own nets routed, on the release 1.0.1 top
+     - 01de76b
+     - cdpc_tile-eco
+     - final stage; signoff --only frozen,goals,rebuilt PASS on those; nets_rerouted 558
+     - +9.4
+     - 0
+     - +5.0
+     - 0 (incremental)
+     - 0 router markers
+     - 280 cells added, 180 removed
+     - 16-hold-and-eco-trials.rst

@@ -1,0 +1,28 @@
+Releases
+========
+
+Each release is named by the commit at which its build and sign-off ran. A build from an empty folder at that commit with ``make -j 3 signoff SIGNOFF_FLAGS=--record``, as the run record gives it, repeats the release; later commits carry documents, run records and the work toward the next release. Tags are not part of the record, since they do not travel with the main branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Build commit
+     - cdpc_engine
+     - cdpc_tile
+     - cdpc_tile-eco
+     - Run record
+   * - 1.0
+     - e29561c (base built at ac59ae1, no base input changed between them)
+     - SIGNOFF OPEN, 26 passed
+     - SIGNOFF OPEN, 26 passed
+     - SIGNOFF OPEN, 27 passed
+     - runs/14
+   * - 1.0.1
+     - 36db332 (runs/signoff.csv as that build renewed it, commit 6dc6525)
+     - SIGNOFF PASS, 27 passed; release run SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed; release run SIGNOFF PASS, 31 passed
+     - runs/15
+
+Release 1.0 is open on one item at every level: the locked goal ``die_aspect`` named figures that the sign-off command does not measure, and the tops' ``levels`` item followed the engine's verdict. Release 1.0.1 has the same RTL, flow and layout as 1.0, and every figure of 1.0; its limits compute the aspect from the measured die width and height, and it is signed off. The counts of passed checks differ between a release's full run and its release run where the full run had no locked files beside it (``lock``) or renewed the record (``record``).

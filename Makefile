@@ -108,8 +108,10 @@ TILE_ENV += TOP_LAYER=M7
 # out short (+0.9 ps); a routing margin of 15 ps bought 1.1 ps of hold for 56 more buffers and 6.6 ps
 # of setup. The tree's margins only keep the routing stage's work small: a tree margin of 10 ps left
 # more to routing (1,220 buffers in all) and cost 21 ps of setup at global route. A single margin of
-# 25 ps put a buffer on four of five scan hops (3,690 at the tree).
-TILE_ENV += SETUP_MARGIN=40 SLEW_MARGIN=30 CLOCK_PIN_SLEW=65 HOLD_MARGIN=15 SCAN_HOLD_MARGIN=4 \
+# 25 ps put a buffer on four of five scan hops (3,690 at the tree). A register clock pin over 50 um
+# from its driver gets a buffer beside it whatever its estimate: a ring register 89 um from a repair
+# buffer on its clock saw 63 ps at TT in one trial, with the router's wire on M2 and M3 (runs/16).
+TILE_ENV += SETUP_MARGIN=40 SLEW_MARGIN=30 CLOCK_PIN_SLEW=65 CLOCK_PIN_DISTANCE=50 HOLD_MARGIN=15 SCAN_HOLD_MARGIN=4 \
 	ROUTE_HOLD_MARGIN=12 ROUTE_SCAN_HOLD_MARGIN=7
 
 $(ENGINE)/floorplan.odb: $(ENGINE)/synth.v flow/engine/floorplan.tcl flow/open.tcl

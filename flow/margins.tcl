@@ -13,6 +13,7 @@ set ::hold_margin [margin HOLD_MARGIN 10]
 set ::slew_margin [margin SLEW_MARGIN 0]
 set ::clock_pin_slew [margin CLOCK_PIN_SLEW 0]
 set ::scan_hold_margin [margin SCAN_HOLD_MARGIN $::hold_margin]
+set ::clock_pin_distance [margin CLOCK_PIN_DISTANCE 0]
 set ::route_hold_margin [margin ROUTE_HOLD_MARGIN ""]
 set ::route_scan_hold_margin [margin ROUTE_SCAN_HOLD_MARGIN $::route_hold_margin]
 puts "Margins: setup $::setup_margin ps, hold $::hold_margin ps, slew $::slew_margin %, clock pins [expr {$::clock_pin_slew > 0 ? "$::clock_pin_slew ps" : "unchecked"}]"
@@ -25,7 +26,23 @@ if {$::scan_hold_margin != $::hold_margin || $::route_hold_margin ne ""} {
 # and the engine's view sets 60 ps at its clock pin. A clock net whose far registers or engines see
 # more than the level's bound at the slow corner gets a buffer in front of them; the flow's estimate
 # of a clock wire is M5's, as the tree's. Four ring port registers at the far end of a ring clock leaf saw
-# 77 ps at the typical corner after routing (runs/06).
+# 77 ps at the typical corner after routing (runs/06). A pin farther from its driver than the level's
+# distance is split too, whatever its estimate: a ring register 89 um from a repair buffer on its
+# clock estimated 43 ps at the slow corner and saw 63 ps at the typical one once the router had kept
+# its wire on M2 and M3 (runs/16).
+proc driver_distance {net pin} {
+  if {$::clock_pin_distance <= 0} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc split_slow_clock_leaves {} {
   if {$::clock_pin_slew <= 0} {
     return 0
@@ -41,7 +58,7 @@ proc split_slow_clock_leaves {} {
       # (runs/09), an edge for which the engine's view does not hold.
       set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
       if {![$master isBlock] && ![$master isSequential]} continue
-      if {[get_property $pin slew_max] > $::clock_pin_slew} {
+      if {[get_property $pin slew_max] > $::clock_pin_slew || [driver_distance $net $pin] > $::clock_pin_distance} {
         lappend pins $pin
       }
     }
@@ -51,7 +68,7 @@ proc split_slow_clock_leaves {} {
     if {!$split} {
       detailed_placement
     }
-    puts "Clock net [$net getName]: [llength $pins] pins over $::clock_pin_slew ps, worst [format %.1f [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]] ps"
+    puts "Clock net [$net getName]: [llength $pins] pins over $::clock_pin_slew ps or $::clock_pin_distance um from the driver, worst [format %.1f [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]] ps"
     set sum_x 0
     set sum_y 0
     foreach pin $pins {

@@ -84,14 +84,24 @@ if {[sta::worst_slack_cmd max] * 1e12 < $::setup_margin} {
 # (runs/12), so where the level sets a routing hold margin, hold is repaired after the last setup
 # repair, and the margin covers only the step from this estimate to extraction. Buffers that would
 # take setup under its margin are left out. Only the nets that the buffers change are routed again: a
-# fresh global route moved the top's worst setup path by 43 ps.
+# fresh global route moved the top's worst setup path by 43 ps. The buffers' legalization can still
+# cost setup (36 ps on the gain multiplier in one trial), so setup is repaired again where it fell
+# under its margin, and hold after it, at most three times.
 if {$::route_hold_margin ne ""} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_hold $::route_hold_margin $::route_scan_hold_margin $::setup_margin
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt -verbose
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -global_routing
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    if {$round > 0 && $setup >= $::setup_margin} break
+    puts [format "Hold round %d: setup WNS %.1f ps" $round $setup]
+    global_route -start_incremental
+    if {$round > 0} {
+      repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
+    }
+    repair_hold $::route_hold_margin $::route_scan_hold_margin $::setup_margin
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $reports/congestion_hold.rpt -verbose
+  }
 }
 
 # ANTENNAS

@@ -173,7 +173,50 @@ The sign-off command's timing, clock, power and IR checks on trial 3's top (``si
      - PASS
      - FAIL on ``clocks``: 63.0 ps at TT (at most 60) on ``u_ring/frame_addr[5]``'s clock pin
 
-The clock pin that fails hangs alone on ``net5072``, a CLOCK net that the placement's long-wire repair buffer ``max_length5073`` (BUFx12f, SLVT) drives 90 um from the ring clock's leaf. Both tops have it; in runs/15 the router took it up to M4 to M6 (43.3 ps at SS, flow's extraction), in trial 3 it stayed on M2 and M3 (18 and 11 segments, 66.6 ps at SS), while global routing estimated 43.0 ps in trial 3, under the routing stage's clock pin bound of 65 ps. This must be mended before release 1.1's build, for instance by a clock net's own layer range or a split of long clock leaves by length rather than by the estimated slew. Electrical, slack and power passed.
+The clock pin that fails hangs alone on ``net5072``, a CLOCK net that the placement's long-wire repair buffer ``max_length5073`` (BUFx12f, SLVT) drives 90 um from the ring clock's leaf. Both tops have it; in runs/15 the router took it up to M4 to M6 (43.3 ps at SS, flow's extraction), in trial 3 it stayed on M2 and M3 (18 and 11 segments, 66.6 ps at SS), while global routing estimated 43.0 ps in trial 3, under the routing stage's clock pin bound of 65 ps. Electrical, slack and power passed.
+
+Mends after trial 3
+~~~~~~~~~~~~~~~~~~~
+
+- A register clock pin farther than 50 um from its driver is split like a slow one (``CLOCK_PIN_DISTANCE``, ``split_slow_clock_leaves`` in ``flow/margins.tcl``). On trial 3's final top only that ring register was over 40 um; at the tree stage the criterion split three of the ring clock's repair-buffer nets (8 pins).
+- With the splits (trial 6), the routing stage's last setup repair reached +47.0 ps, and the fresh global route after it read +11.0 ps, 36 ps less. The hold step then kept that, and the trial was stopped. The hold step now checks setup after each round and, under the margin, repairs setup and then hold again (at most three rounds, all on incremental global routes).
+
+Trial 7 ran the tree stage with the split (trial 6's tree) and the routing stage with the new hold rounds, at the flow's thread counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - runs/15
+     - trial 3
+     - trial 7
+   * - hold buffers inserted (tree + routing + port step)
+     - 3,690 + 253 + 0 = 3,943
+     - 916 + 192 + 45 = 1,153
+     - 921 + 178 + 42 = 1,141
+   * - hold buffers in the final database
+     - 3,761
+     - 843
+     - 799
+   * - routing stage, setup at the rounds
+     - 
+     - 
+     - +11.0 ps before round 0, again +11.0 ps after it, +40.1 ps after round 1 (1 more hold buffer)
+   * - final, setup / hold (flow's extraction, after Vt swaps)
+     - +7.9 / +4.1 ps
+     - +13.0 / +0.9 ps
+     - +16.1 / +2.3 ps (1 swap)
+   * - placed cells / standard cell area
+     - 37,682 / 4,906.7 um2
+     - 34,896 / 4,703.1 um2
+     - 34,890 / 4,703.8 um2
+   * - sign-off command, ``--only parasitics,slack,clocks,electrical``
+     - PASS (full run)
+     - FAIL on clocks (63.0 ps)
+     - PASS: setup +16.1 ps, hold +2.3 ps, worst register clock slew 41.4 ps at TT, skew 71.9 ps
+
+The flow on main is that of trial 7. Its power, IR, DRC and the slip revision on its top were not run; they come with release 1.1's build.
+
 
 The slip ECO's own routing
 --------------------------
@@ -207,4 +250,6 @@ On the top of runs/15, with the same edits as runs/14 (280 cells added, 180 remo
 
 The 558 nets are the 98 existing nets whose wires changed, the 280 new nets and the 180 nets that went with the removed cells. A comparison of the two DEFs found no changed wire outside the 378 routed nets. The frozen table now names each removed cell (182 names with the two flops), written by the ECO stage into ``signoff/cdpc_tile-eco.frozen.toml``; a ``[[rebuilt]]`` entry holds the committed copy to the built one.
 
-Not run in these trials: the ECO on a top built with the new hold margins, the slip revision's full sign-off and checks on the partial routing (only the frozen, goals and rebuilt checks above), power and IR, and any DRC.
+The stage was also run on trial 3's top (with the sign-off parasitics of the command's run above): 279 cells added (one hold buffer), 180 removed, 364 touched nets; the first scratch session left 20 markers against 19 held nets, the second (383 nets, 3 min 50 s, 9.9 GB) none. ``signoff run signoff/cdpc_tile-eco.toml --only frozen,goals,rebuilt,parasitics,slack,clocks,electrical``: frozen PASS with ``nets_rerouted`` 563, the frozen table built equal to the committed one, setup +12.9 ps and hold +0.9 ps, and the base's failing ring clock pin (63.0 ps) again; the goals that need the bench or the layout checks were not run.
+
+Not run in these trials: the slip revision's full sign-off and checks on the partial routing, power and IR of the slip top, the sequencer loop's slack on trial 3's slip top, and any DRC.

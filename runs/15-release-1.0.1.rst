@@ -104,7 +104,7 @@ The layout is that of runs/14, so its pictures stand.
 Continuous integration
 ----------------------
 
-``.ci/run`` with an empty HOME on a fresh clone of 6dc6525, the release commit with the renewed runs/signoff.csv: 18 passed, 0 failed in 994 s.
+``.ci/run`` with an empty HOME on a fresh clone of 6dc6525, which holds the renewed runs/signoff.csv and also the first flow changes toward release 1.1 (the ECO's routing, the top's hold repair): 18 passed, 0 failed in 994 s. The test command runs the engine's flow only through scan stitching, which those changes do not reach.
 
 What was not run
 ----------------

@@ -253,3 +253,8 @@ The 558 nets are the 98 existing nets whose wires changed, the 280 new nets and 
 The stage was also run on trial 3's top (with the sign-off parasitics of the command's run above): 279 cells added (one hold buffer), 180 removed, 364 touched nets; the first scratch session left 20 markers against 19 held nets, the second (383 nets, 3 min 50 s, 9.9 GB) none. ``signoff run signoff/cdpc_tile-eco.toml --only frozen,goals,rebuilt,parasitics,slack,clocks,electrical``: frozen PASS with ``nets_rerouted`` 563, the frozen table built equal to the committed one, setup +12.9 ps and hold +0.9 ps, and the base's failing ring clock pin (63.0 ps) again; the goals that need the bench or the layout checks were not run.
 
 Not run in these trials: the slip revision's full sign-off and checks on the partial routing, power and IR of the slip top, the sequencer loop's slack on trial 3's slip top, and any DRC.
+
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty HOME on a fresh clone of 1bcf286, the flow of trial 7 and the ECO's own routing: 18 passed, 0 failed in 900 s.

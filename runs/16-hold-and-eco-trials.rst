@@ -1,7 +1,7 @@
 Hold repair at the top and the slip ECO's own routing: trials
 =============================================================
 
-These trials prepare release 1.1: fewer hold buffers at the top, and a slip ECO that routes only its own nets. They ran on the build of runs/15 (release 1.0.1), whose engine and top up to scan stitching they reuse unchanged, in folders of their own. Nothing here is signed off; the figures are the flow's own, from its extraction at the final stage (which read the same slack as sign-off on the top of runs/15: +7.9 ps setup, +4.1 ps hold). Release 1.1 needs a clean build with these changes and its sign-off, which this session did not run.
+These trials prepare release 1.1: fewer hold buffers at the top, and a slip ECO that routes only its own nets. They ran on the build of runs/15 (release 1.0.1), whose engine and top up to scan stitching they reuse unchanged, in folders of their own. Nothing here is signed off; the figures are the flow's own, from its extraction at the final stage (which read the same slack as sign-off on the top of runs/15: +7.9 ps setup, +4.1 ps hold). Release 1.1 needs a clean build with these changes and its sign-off, which has not run yet.
 
 Hold buffers at the top
 -----------------------

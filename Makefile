@@ -359,19 +359,20 @@ $(ECO)/patched.odb: $(ECO_START) $(ECO)/cones.tcl eco/slip.tcl flow/figures.tcl 
 		START_CHAINS=$(ECO_START_CHAINS) CHAIN_REPORT=$(ECO)/reports/scan_chains.rpt \
 		FROZEN_TABLE=$(ECO)/frozen.toml TOUCHED_NETS=$(ECO)/touched_nets.txt,4)
 
-# A held net that the new wires short against joins the routed nets, and the scratch session runs
-# again, at most three times.
+# A held net that the new wires short against, or one near a marker between routed nets that the
+# router could not clear, joins the routed nets, and the scratch session runs again, at most four
+# times in all.
 $(ECO)/touched.odb: $(ECO)/patched.odb eco/route_touched.tcl
 	rm -f $@ && cp $(ECO)/touched_nets.txt $(ECO)/routed_nets.txt
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4; do \
 		$(STAGE_ENV) $(TILE_ENV) DEF=$(ECO)/patched.def TOUCHED_NETS=$(ECO)/routed_nets.txt \
-			CONFLICTS=$(ECO)/conflicts.txt HOLD_DISTANCE_UM=10 ROUTE_THREADS=12 ROUTE_ITERATIONS=8 \
+			CONFLICTS=$(ECO)/conflicts.txt HOLD_DISTANCE_UM=10 MARKER_DISTANCE_UM=1 ROUTE_THREADS=12 ROUTE_ITERATIONS=8 \
 			INPUT=$< OUTPUT=$@ openroad -threads 12 -no_splash -exit eco/route_touched.tcl \
 			> $(ECO)/logs/touched_$$attempt.log 2>&1 || { tail -20 $(ECO)/logs/touched_$$attempt.log; exit 1; }; \
 		test -f $@ && break; \
 		echo >> $(ECO)/routed_nets.txt && cat $(ECO)/conflicts.txt >> $(ECO)/routed_nets.txt; \
 	done; \
-	test -f $@ || { echo "router violations against held nets after three attempts"; exit 1; }
+	test -f $@ || { echo "router violations against held nets after four attempts"; exit 1; }
 
 $(ECO)/route.odb: $(ECO)/patched.odb $(ECO)/touched.odb eco/splice_touched.tcl
 	$(call run_stage,eco/splice_touched.tcl,$(TILE_ENV) ROUTES=$(ECO)/touched.odb \
@@ -578,12 +579,15 @@ pictures: $(ENGINE)/6_final.gds $(TILE)/6_final.gds scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --width 300 $(ENGINE)/6_final.gds runs/img/engine_final_$(RUN).png
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TILE)/6_final.gds runs/img/tile_final_$(RUN).png
 
-# The slip revision's top, and a window around the read sequencer with the M1 shapes that differ from
+# The slip revision's top, a window around the read sequencer with the M1 shapes that differ from
 # the base's (the ECO's added and removed cells show as clusters; the scattered shapes are the
-# rerouted nets' M1 pin access).
+# rerouted nets' M1 pin access), and the whole die's M2 to M7 shapes that differ from the base's (the
+# wires that the ECO changed; about two and a half minutes).
 ECO_WINDOW = 250,0,330,30
 eco-pictures: $(ECO)/6_final.gds $(TILE)/6_final.gds scripts/layout_picture.py
 	test -n "$(RUN)"
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(ECO)/6_final.gds runs/img/tile_eco_final_$(RUN).png
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --width 600 --box $(ECO_WINDOW) --layers 19 \
 		--diff $(TILE)/6_final.gds $(ECO)/6_final.gds runs/img/tile_eco_diff_$(RUN).png
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --layers 20,30,40,50,60,70 \
+		--diff $(TILE)/6_final.gds $(ECO)/6_final.gds runs/img/tile_eco_wires_$(RUN).png

@@ -232,36 +232,81 @@ puts "Held nets: $held with $held_shapes special shapes near the touched nets; $
 # DETAILED ROUTE
 # The router's result depends on its thread count, so the count is pinned. Held wires cannot move, so
 # a marker against one stays: after a few iterations the held nets in markers are listed, and the
-# stage runs again with them among the nets to route.
+# stage runs again with them among the nets to route. A marker between routed nets alone that the
+# router cannot clear is hemmed in by held wires: on the top of release 1.1's flow, after the first
+# round had freed 18 held nets, one M2 short between two new nets beside the new cells' pins stayed
+# through the last four iterations. The held nets with a held shape within MARKER_DISTANCE_UM of such
+# a marker are then listed instead, so that the next session can move them.
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/touched_route_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+proc is_held {net} {
+  expr {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
 set markers 0
 set conflicts {}
+set hemmed {}
 set drc [open $reports/touched_route_drc.rpt]
 foreach line [split [read $drc] \n] {
   if {[string match "violation type*" $line]} {
     incr markers
+    set marker_held 0
   }
-  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-  foreach source [regexp -all -inline {net:\S+} $sources] {
-    set name [string range $source 4 end]
-    if {[$block findNet $name] eq "NULL"} {
-      set name [string map {\\ ""} $name]
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      if {[$block findNet $name] eq "NULL"} {
+        set name [string map {\\ ""} $name]
+      }
+      if {[is_held [$block findNet $name]]} {
+        dict set conflicts $name 1
+        set marker_held 1
+      }
     }
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set conflicts $name 1
+  }
+  set number {(-?[0-9.]+)}
+  if {[regexp "bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)" $line -> x1 y1 x2 y2 layer]} {
+    if {!$marker_held} {
+      lappend hemmed [list $x1 $y1 $x2 $y2 $layer]
     }
+  } elseif {[string match "*bbox*" $line]} {
+    error "unparsed marker line: $line"
   }
 }
 close $drc
-puts "Router violations: $markers, held nets in them: [dict size $conflicts]"
+set near {}
+if {[llength $hemmed]} {
+  set distance [expr {round($::env(MARKER_DISTANCE_UM) * [$block getDbUnitsPerMicron])}]
+  set units [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach marker $hemmed {
+    lassign $marker x1 y1 x2 y2
+    lappend boxes [list [expr {round($x1 * $units) - $distance}] [expr {round($y1 * $units) - $distance}] \
+      [expr {round($x2 * $units) + $distance}] [expr {round($y2 * $units) + $distance}]]
+  }
+  foreach net [$block getNets] {
+    if {![is_held $net]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        foreach area $boxes {
+          lassign $area ax1 ay1 ax2 ay2
+          if {[$box xMax] >= $ax1 && [$box xMin] <= $ax2 && [$box yMax] >= $ay1 && [$box yMin] <= $ay2} {
+            dict set near [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+puts "Router violations: $markers, held nets in them: [dict size $conflicts]; [llength $hemmed] between routed nets only, with [dict size $near] held nets within $::env(MARKER_DISTANCE_UM) um"
+foreach name [dict keys $near] {
+  dict set conflicts $name 1
+}
 set file [open $::env(CONFLICTS) w]
 puts -nonewline $file [join [dict keys $conflicts] \n]
 close $file
 if {$markers} {
   if {![dict size $conflicts]} {
-    error "$markers router violations, none against a held net"
+    error "$markers router violations, none against a held net or near one"
   }
   puts "Held nets to route as well: [join [dict keys $conflicts]]"
   exit

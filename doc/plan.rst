@@ -234,6 +234,39 @@ The engine's Liberty view holds for the edges that the engine was signed off wit
 
 Each corner's view is written in a session of its own, without the SDC's port driver and output load, which write_timing_model would otherwise count into the arcs. The view gives one clock-to-output arc for each output, from the latest arrival, and the top reads it for hold as well. The fast view's arcs are therefore moved to the earliest arrival of each output, since hold binds at the fast corner and setup there has over 350 ps to spare. The slow view keeps the latest arrival for setup, so the top's hold at the slow corner on the engines' outputs rests on flat timing.
 
+Leaves that are slow or long get a buffer of their own in front of their far sinks: a clock net whose far registers or engine pins see more than 65 ps at the slow corner by the flow's estimate, and, at the top, a register clock pin farther than 50 um from its driver, whatever its estimate. The second rule came from a ring register 89 um from a long-wire repair buffer on its clock, which the estimate put at 43 ps and sign-off measured at 63 ps at the typical corner once the router had kept its wire on M2 and M3. On the top it splits three of the ring clock's repair-buffer nets (8 register pins); the tree's structure is otherwise as before.
+
+Timing repair
+-------------
+
+Placement repairs slew and setup. The tree stage repairs slew, setup and then hold, and the routing stage does the same on global-route parasitics. A hold repair that comes before a setup repair loses what the setup repair takes back: at the top, a margin of 10 ps repaired ahead of the routing stage's last setup repair failed hold by 29.3 ps at FF once extracted (runs/12). The top therefore repairs hold after the routing stage's last setup repair. The engine keeps the order that it was signed off with, hold before its port step and last setup repair, and needs no change. Hold buffers come from the LVT and RVT cells, never SLVT.
+
+The margins cover what a stage's estimate loses by the time the routed level is extracted, and they are set from that loss, measured per endpoint class on a routed top (runs/16), not from a sweep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Setup margin
+     - Hold margin, scan inputs
+     - Hold margin, other endpoints
+   * - engine, tree and routing stages
+     - 0 ps
+     - 10 ps
+     - 10 ps
+   * - top, tree stage
+     - 40 ps
+     - 4 ps
+     - 15 ps
+   * - top, routing stage (after its last setup repair)
+     - 40 ps
+     - 7 ps
+     - 12 ps
+
+At the top, a scan flop's QN to the next flop's SI lost at most 12.1 ps from global route to extraction (7.4 ps in 99 of 100 hops), a flop to a D pin 16.1 ps (10.6 ps) and a flop to a buffer macro's input 20.8 ps (17.5 ps); from the tree's estimate the losses were 5 to 10 ps larger. A hop from one scan flop to the next on the same clock leaf, with about 30 ps of clock-to-QN against an SI hold of 5 to 15 ps, needs no buffer, and every scan hop short of hold ran between two leaves. Scan inputs are therefore held out of the first hold pass by a hold false path that exists only in the flow's session, and repaired to their own margin in a second pass; the sign-off constraints have no such exception. The routing stage repairs hold on incremental global routes of the nets that the new buffers change, since a fresh global route moved the top's worst setup path by up to 36 ps, and where setup falls under its margin it repairs setup and then hold again, up to three rounds. The final stage mends the few hold or slew misses left after extraction by Vt swaps, which change no wire.
+
+The top's first release carried 3,943 hold buffers at a single margin of 25 ps, four of five on scan hops; repaired this way, the build of runs/17 inserted 1,141 (921 at the tree stage, 178 at the routing stage, 42 at the port step).
+
 Engine port budgets
 -------------------
 

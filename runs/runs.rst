@@ -358,3 +358,14 @@ Slack is at SS with 5% OCV and 30 ps setup uncertainty, hold at FF with 8 ps; be
      - 0 router markers
      - 280 cells added, 180 removed
      - 16-hold-and-eco-trials.rst
+   * - release 1.1 build (engine and top signed off, slip revision open)
+     - cf55c16
+     - all three
+     - full sign-off with --record; cdpc_engine and cdpc_tile SIGNOFF PASS, cdpc_tile-eco SIGNOFF FAIL on routing, drc, lvs
+     - +16.1 (top)
+     - 0
+     - +2.3 (top)
+     - 0
+     - 85 routing violations in the slip top
+     - 4,703.8 (top)
+     - 17-release-1.1-build.rst

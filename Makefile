@@ -360,23 +360,31 @@ $(ECO)/patched.odb: $(ECO_START) $(ECO)/cones.tcl eco/slip.tcl flow/figures.tcl 
 		FROZEN_TABLE=$(ECO)/frozen.toml TOUCHED_NETS=$(ECO)/touched_nets.txt,4)
 
 # A held net that the new wires short against, or one near a marker between routed nets that the
-# router could not clear, joins the routed nets, and the scratch session runs again, at most four
-# times in all.
-$(ECO)/touched.odb: $(ECO)/patched.odb eco/route_touched.tcl
-	rm -f $@ && cp $(ECO)/touched_nets.txt $(ECO)/routed_nets.txt
-	for attempt in 1 2 3 4; do \
-		$(STAGE_ENV) $(TILE_ENV) DEF=$(ECO)/patched.def TOUCHED_NETS=$(ECO)/routed_nets.txt \
-			CONFLICTS=$(ECO)/conflicts.txt HOLD_DISTANCE_UM=10 MARKER_DISTANCE_UM=1 ROUTE_THREADS=12 ROUTE_ITERATIONS=8 \
-			INPUT=$< OUTPUT=$@ openroad -threads 12 -no_splash -exit eco/route_touched.tcl \
+# router could not clear, joins the routed nets, and the scratch session runs again. The spliced
+# design is checked once more by the router's checker, with every wire an ordinary one, and a held net
+# in or near a marker that it finds joins the routed nets in the same way. At most six scratch
+# sessions run in all.
+ECO_ROUTE_ENV = $(STAGE_ENV) $(TILE_ENV) CONFLICTS=$(ECO)/conflicts.txt MARKER_DISTANCE_UM=1
+
+$(ECO)/route.odb: $(ECO)/patched.odb eco/route_touched.tcl eco/splice_touched.tcl
+	mkdir -p $(@D)/logs $(@D)/reports
+	rm -f $@ $(ECO)/touched.odb && cp $(ECO)/touched_nets.txt $(ECO)/routed_nets.txt
+	for attempt in 1 2 3 4 5 6; do \
+		rm -f $(ECO)/touched.odb $(ECO)/conflicts.txt; \
+		$(ECO_ROUTE_ENV) DEF=$(ECO)/patched.def TOUCHED_NETS=$(ECO)/routed_nets.txt \
+			HOLD_DISTANCE_UM=10 ROUTE_THREADS=12 ROUTE_ITERATIONS=8 \
+			INPUT=$< OUTPUT=$(ECO)/touched.odb openroad -threads 12 -no_splash -exit eco/route_touched.tcl \
 			> $(ECO)/logs/touched_$$attempt.log 2>&1 || { tail -20 $(ECO)/logs/touched_$$attempt.log; exit 1; }; \
+		if test -f $(ECO)/touched.odb; then \
+			$(ECO_ROUTE_ENV) ROUTES=$(ECO)/touched.odb TOUCHED_NETS=$(ECO)/routed_nets.txt CHECK_MARGIN_UM=2 \
+				INPUT=$< OUTPUT=$@ openroad -threads 4 -no_splash -exit eco/splice_touched.tcl \
+				> $(ECO)/logs/splice_$$attempt.log 2>&1 || { tail -20 $(ECO)/logs/splice_$$attempt.log; exit 1; }; \
+		fi; \
 		test -f $@ && break; \
+		test -s $(ECO)/conflicts.txt || { echo "no held net to add after attempt $$attempt"; exit 1; }; \
 		echo >> $(ECO)/routed_nets.txt && cat $(ECO)/conflicts.txt >> $(ECO)/routed_nets.txt; \
 	done; \
-	test -f $@ || { echo "router violations against held nets after four attempts"; exit 1; }
-
-$(ECO)/route.odb: $(ECO)/patched.odb $(ECO)/touched.odb eco/splice_touched.tcl
-	$(call run_stage,eco/splice_touched.tcl,$(TILE_ENV) ROUTES=$(ECO)/touched.odb \
-		TOUCHED_NETS=$(ECO)/routed_nets.txt,4)
+	test -f $@ || { echo "markers against held nets after six attempts"; exit 1; }
 
 $(ECO)/6_final.odb: $(ECO)/route.odb flow/finish.tcl flow/swap.tcl flow/figures.tcl
 	$(call run_stage,flow/finish.tcl,$(TILE_ENV),4)

@@ -359,11 +359,12 @@ $(ECO)/patched.odb: $(ECO_START) $(ECO)/cones.tcl eco/slip.tcl flow/figures.tcl 
 		START_CHAINS=$(ECO_START_CHAINS) CHAIN_REPORT=$(ECO)/reports/scan_chains.rpt \
 		FROZEN_TABLE=$(ECO)/frozen.toml TOUCHED_NETS=$(ECO)/touched_nets.txt,4)
 
-# A held net that the new wires short against, or one near a marker between routed nets that the
-# router could not clear, joins the routed nets, and the scratch session runs again. The spliced
-# design is checked once more by the router's checker, with every wire an ordinary one, and a held net
-# in or near a marker that it finds joins the routed nets in the same way. At most six scratch
-# sessions run in all.
+# The scratch session holds every other wire as routing obstructions. A held net in a router marker
+# (one with a shape within 0.05 um of it), or one near a marker between routed nets that the router
+# could not clear, joins the routed nets, and the scratch session runs again. The spliced design is
+# checked once more by the router's checker, with every wire an ordinary one, and a held net in or
+# near a marker that it finds joins the routed nets in the same way. At most six scratch sessions run
+# in all.
 ECO_ROUTE_ENV = $(STAGE_ENV) $(TILE_ENV) CONFLICTS=$(ECO)/conflicts.txt MARKER_DISTANCE_UM=1
 
 $(ECO)/route.odb: $(ECO)/patched.odb eco/route_touched.tcl eco/splice_touched.tcl
@@ -372,7 +373,7 @@ $(ECO)/route.odb: $(ECO)/patched.odb eco/route_touched.tcl eco/splice_touched.tc
 	for attempt in 1 2 3 4 5 6; do \
 		rm -f $(ECO)/touched.odb $(ECO)/conflicts.txt; \
 		$(ECO_ROUTE_ENV) DEF=$(ECO)/patched.def TOUCHED_NETS=$(ECO)/routed_nets.txt \
-			HOLD_DISTANCE_UM=10 ROUTE_THREADS=12 ROUTE_ITERATIONS=8 \
+			HOLD_DISTANCE_UM=10 OBSTRUCTION_DISTANCE_UM=0.05 ROUTE_THREADS=12 ROUTE_ITERATIONS=8 \
 			INPUT=$< OUTPUT=$(ECO)/touched.odb openroad -threads 12 -no_splash -exit eco/route_touched.tcl \
 			> $(ECO)/logs/touched_$$attempt.log 2>&1 || { tail -20 $(ECO)/logs/touched_$$attempt.log; exit 1; }; \
 		if test -f $(ECO)/touched.odb; then \

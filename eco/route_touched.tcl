@@ -107,19 +107,56 @@ proc is_near {x1 y1 x2 y2} {
   return 0
 }
 
-proc held_box {swire layer x1 y1 x2 y2} {
+# Each held shape is also filed by net in bins of 2 um, so that a marker's held nets can be found.
+set held_bin [expr {2 * [$block getDbUnitsPerMicron]}]
+set held_index {}
+proc held_box {net layer x1 y1 x2 y2} {
+  global block held_bin held_index
   if {![is_near $x1 $y1 $x2 $y2]} {
     return 0
   }
-  odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+  odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+  set name [$net getName]
+  for {set x [expr {$x1 / $held_bin}]} {$x <= $x2 / $held_bin} {incr x} {
+    for {set y [expr {$y1 / $held_bin}]} {$y <= $y2 / $held_bin} {incr y} {
+      dict lappend held_index $x,$y [list $name $x1 $y1 $x2 $y2]
+    }
+  }
   return 1
 }
 
-# HELD WIRES AS SPECIAL WIRES
-# Every other net becomes special, its wires special shapes, so that neither router routes it or moves
-# them. Wires marked FIXED stalled the router. Each path segment becomes a rectangle with the same
-# extensions, and each via stays a via at its point. The decoder's getRect takes output arguments that
-# Tcl cannot pass, so a patch's four offsets are read from the wire's data after its opcode.
+# The held nets with a shape within a distance of a box (database units).
+proc held_near {x1 y1 x2 y2 distance} {
+  global held_bin held_index
+  set x1 [expr {$x1 - $distance}]
+  set y1 [expr {$y1 - $distance}]
+  set x2 [expr {$x2 + $distance}]
+  set y2 [expr {$y2 + $distance}]
+  set nets {}
+  for {set x [expr {$x1 / $held_bin}]} {$x <= $x2 / $held_bin} {incr x} {
+    for {set y [expr {$y1 / $held_bin}]} {$y <= $y2 / $held_bin} {incr y} {
+      if {![dict exists $held_index $x,$y]} continue
+      foreach shape [dict get $held_index $x,$y] {
+        lassign $shape name a1 b1 a2 b2
+        if {$a2 >= $x1 && $a1 <= $x2 && $b2 >= $y1 && $b1 <= $y2} {
+          dict set nets $name 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# HELD WIRES AS OBSTRUCTIONS
+# Every other net becomes special without wires, so that neither router routes it, and its wire shapes
+# become routing obstructions, which neither router moves. Wires marked FIXED stalled the router. Held
+# as special wires, the shapes were safe from the router but not judged by its corner-spacing rule: a
+# test design with two M3 wires 18 nm apart whose ends miss by 3 nm gave the router's checker a
+# corner-spacing marker with the first wire as an ordinary wire, a FIXED wire or an obstruction, and
+# none as a special wire; and the first build of release 1.1 reached sign-off with 76 such markers
+# between new and held wires. Each path segment becomes a rectangle with the same extensions, and each
+# via its boxes at its point. The decoder's getRect takes output arguments that Tcl cannot pass, so a
+# patch's four offsets are read from the wire's data after its opcode.
 proc via_layer {via layer} {
   if {[[$via getBottomLayer] getName] eq [$layer getName]} {
     return [$via getTopLayer]
@@ -133,9 +170,8 @@ foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM 
 }
 
 proc hold_net {net} {
-  global opcodes
+  global opcodes block
   set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set layer NULL
@@ -175,10 +211,10 @@ proc hold_net {net} {
             lassign [list $x2 $y2 $ext2 $x1 $y1 $ext1] x1 y1 ext1 x2 y2 ext2
           }
           if {$y1 == $y2} {
-            incr shapes [held_box $swire $layer [expr {$x1 - $ext1}] [expr {$y1 - $half}] \
+            incr shapes [held_box $net $layer [expr {$x1 - $ext1}] [expr {$y1 - $half}] \
               [expr {$x2 + $ext2}] [expr {$y2 + $half}]]
           } else {
-            incr shapes [held_box $swire $layer [expr {$x1 - $half}] [expr {$y1 - $ext1}] \
+            incr shapes [held_box $net $layer [expr {$x1 - $half}] [expr {$y1 - $ext1}] \
               [expr {$x2 + $half}] [expr {$y2 + $ext2}]]
           }
         }
@@ -191,9 +227,9 @@ proc hold_net {net} {
           set via [$decoder getTechVia]
         }
         lassign $last x y
-        if {[is_near $x $y $x $y]} {
-          odb::dbSBox_create $swire $via $x $y NONE
-          incr shapes
+        foreach box [$via getBoxes] {
+          incr shapes [held_box $net [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
         }
         set layer [via_layer $via $layer]
         set width [$layer getWidth]
@@ -203,7 +239,7 @@ proc hold_net {net} {
         set index [$decoder getJunctionId]
         lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] left bottom right top
         lassign $last x y
-        incr shapes [held_box $swire $layer [expr {$x + $left}] [expr {$y + $bottom}] \
+        incr shapes [held_box $net $layer [expr {$x + $left}] [expr {$y + $bottom}] \
           [expr {$x + $right}] [expr {$y + $top}]]
       }
     }
@@ -227,7 +263,7 @@ foreach net [$block getNets] {
   incr held_shapes $shapes
   incr held [expr {$shapes > 0}]
 }
-puts "Held nets: $held with $held_shapes special shapes near the touched nets; $bare without wires"
+puts "Held nets: $held with $held_shapes obstruction shapes near the touched nets; $bare without wires"
 
 # DETAILED ROUTE
 # The router's result depends on its thread count, so the count is pinned. Held wires cannot move, so
@@ -242,16 +278,23 @@ detailed_route -output_drc $reports/touched_route_drc.rpt -verbose 1 -droute_end
 proc is_held {net} {
   expr {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
 }
+# A marker against an obstruction is against a held wire: the held nets with a shape within
+# OBSTRUCTION_DISTANCE_UM of the marker are those in it. A marker against a held net's pin names the
+# net. Any other marker is between routed nets, or a routed net and a cell, and is hemmed in.
+set units [$block getDbUnitsPerMicron]
 set markers 0
 set conflicts {}
 set hemmed {}
 set drc [open $reports/touched_route_drc.rpt]
+set number {(-?[0-9.]+)}
 foreach line [split [read $drc] \n] {
   if {[string match "violation type*" $line]} {
     incr markers
     set marker_held 0
+    set obstruction 0
   }
   if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    set obstruction [regexp {obstruction:} $sources]
     foreach source [regexp -all -inline {net:\S+} $sources] {
       set name [string range $source 4 end]
       if {[$block findNet $name] eq "NULL"} {
@@ -263,10 +306,17 @@ foreach line [split [read $drc] \n] {
       }
     }
   }
-  set number {(-?[0-9.]+)}
   if {[regexp "bbox = \\($number, $number\\) - \\($number, $number\\) on Layer (\\S+)" $line -> x1 y1 x2 y2 layer]} {
+    set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
+    if {$obstruction} {
+      set nets [held_near {*}$box [expr {round($::env(OBSTRUCTION_DISTANCE_UM) * $units)}]]
+      foreach name $nets {
+        dict set conflicts $name 1
+      }
+      set marker_held [expr {$marker_held || [llength $nets]}]
+    }
     if {!$marker_held} {
-      lappend hemmed [list $x1 $y1 $x2 $y2 $layer]
+      lappend hemmed $box
     }
   } elseif {[string match "*bbox*" $line]} {
     error "unparsed marker line: $line"
@@ -274,27 +324,10 @@ foreach line [split [read $drc] \n] {
 }
 close $drc
 set near {}
-if {[llength $hemmed]} {
-  set distance [expr {round($::env(MARKER_DISTANCE_UM) * [$block getDbUnitsPerMicron])}]
-  set units [$block getDbUnitsPerMicron]
-  set boxes {}
-  foreach marker $hemmed {
-    lassign $marker x1 y1 x2 y2
-    lappend boxes [list [expr {round($x1 * $units) - $distance}] [expr {round($y1 * $units) - $distance}] \
-      [expr {round($x2 * $units) + $distance}] [expr {round($y2 * $units) + $distance}]]
-  }
-  foreach net [$block getNets] {
-    if {![is_held $net]} continue
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        foreach area $boxes {
-          lassign $area ax1 ay1 ax2 ay2
-          if {[$box xMax] >= $ax1 && [$box xMin] <= $ax2 && [$box yMax] >= $ay1 && [$box yMin] <= $ay2} {
-            dict set near [$net getName] 1
-          }
-        }
-      }
-    }
+set distance [expr {round($::env(MARKER_DISTANCE_UM) * $units)}]
+foreach box $hemmed {
+  foreach name [held_near {*}$box $distance] {
+    dict set near $name 1
   }
 }
 puts "Router violations: $markers, held nets in them: [dict size $conflicts]; [llength $hemmed] between routed nets only, with [dict size $near] held nets within $::env(MARKER_DISTANCE_UM) um"

@@ -20,20 +20,20 @@ cdpc_tile,bench_busy_from_ns,36858
 cdpc_tile,bench_busy_to_ns,39890
 cdpc_tile,bench_symbol_to_sample_cycles,482
 cdpc_tile,bench_symbols_per_kcycle,875
-cdpc_tile,cell_area_um2,4906.68
+cdpc_tile,cell_area_um2,4703.84
 cdpc_tile,core_area_um2,90579.3
 cdpc_tile,die_area_um2,92088.3
 cdpc_tile,die_aspect,2.99908
 cdpc_tile,excepted_endpoints,1186
 cdpc_tile,exceptions,7
-cdpc_tile,hold_slack_ns,0.004118
+cdpc_tile,hold_slack_ns,0.0023
 cdpc_tile,max_delays_ns,11
 cdpc_tile,period_ns,1
-cdpc_tile,power_mw,323.114
-cdpc_tile,setup_slack_ns,0.007876
+cdpc_tile,power_mw,322.654
+cdpc_tile,setup_slack_ns,0.016099
 cdpc_tile,synth_cells,32416
 cdpc_tile,timed_endpoints,13538
-cdpc_tile,wire_length_um,273400
+cdpc_tile,wire_length_um,270147
 cdpc_tile-eco,bench_busy_from_ns,36858
 cdpc_tile-eco,bench_busy_to_ns,39890
 cdpc_tile-eco,bench_symbol_to_sample_cycles,482

@@ -248,15 +248,16 @@ In the base revision ``slip`` reaches no cell, so the hub may drive it or tie it
 Replaying the ECO
 -----------------
 
-The slip revision is an ECO on the routed base top, and the frozen RTL and scripts stay as they are, so make still rebuilds the base. ``make tile-eco`` applies the patches in eco/ to a copy of the RTL, synthesizes the copy, derives the changed next-state cones of the sequencer's registers from the two netlists and runs the ECO script on ``build/tile/6_final.odb``. The new cells go on free sites next to the sequencer's registers and only they are legalized; the buffer of the ``slip`` input, which no base cell reads, goes to the pin. A new cell whose output slew at placement is over 80% of the kit's limit takes the next stronger cell of its function, and a new or changed register under the hold margin at FF gets hold buffers, timed on the base's extracted parasitics. The new flops take the clock leaf of the nearest sequencer register and join that register's scan chain right after it, so the chain grows by two flops and keeps its inversion. The edit stage then writes the patched database with the touched nets unrouted. A scratch session reads its DEF, routes the touched nets globally, turns every other net into a special net whose wire shapes near the touched nets are held, and routes the touched nets in detail; a held net that the router reports in a marker (an M2 wire over a new cell's pin, say) joins the nets to route and the session runs again. The new wires are then spliced into the patched database, which is filled. Every other wire, the clock tree's included, stays as the base has it; the leaf that gains the two flops is a touched net. The sign-off configuration's frozen table holds the ports, pins, pin order, outline, clock tree and placement to the base, names each removed cell (the table is written by the ECO stage and its committed copy is checked against it), and its goal caps the cells added or moved at 300. On the base of runs/15 the stage added 280 cells, removed 180 and moved none, routed 378 nets (365 touched and 13 held nets that shorted the new pins), and the frozen check read 558 nets rerouted, the 180 nets of the removed cells included (runs/16). Release 1.0.1's slip revision was made before this change: its ECO routed every signal net again on the base's guides and signed off with setup +19.2 ps at SS and hold +3.4 ps at FF (runs/15).
+The slip revision is an ECO on the routed base top, and the frozen RTL and scripts stay as they are, so make still rebuilds the base. ``make tile-eco`` applies the patches in eco/ to a copy of the RTL, synthesizes the copy, derives the changed next-state cones of the sequencer's registers from the two netlists and runs the ECO script on ``build/tile/6_final.odb``. The new cells go on free sites next to the sequencer's registers and only they are legalized; the buffer of the ``slip`` input, which no base cell reads, goes to the pin. A new cell whose output slew at placement is over 80% of the kit's limit takes the next stronger cell of its function, and a new or changed register under the hold margin at FF gets hold buffers, timed on the base's extracted parasitics. The new flops take the clock leaf of the nearest sequencer register and join that register's scan chain right after it, so the chain grows by two flops and keeps its inversion. The edit stage then writes the patched database with the touched nets unrouted. A scratch session reads its DEF, routes the touched nets globally, turns every other net into a special net without wires and its wire shapes near the touched nets into routing obstructions, and routes the touched nets in detail. A held net with a shape at a router marker (an M2 wire over a new cell's pin, say), or within 1 um of a marker between routed nets that the router could not clear, joins the nets to route and the session runs again. The new wires are then spliced into the patched database, which is filled, and the router's checker runs on the spliced design over the routed nets' region, where every wire is an ordinary one; a marker with a routed net or a cell in it that is found again on a box of its own frees the held nets in or near it in the same way. At most six scratch sessions run. Held as special wires, as in the first build of release 1.1 (runs/17), the shapes escaped the router's corner-spacing rule, which it does not apply to a special net's shapes, and a new flop's M2 obstruction under a held wire is a pair of fixed shapes that the router does not judge; the spliced top then failed sign-off with 85 routing markers. Every other wire, the clock tree's included, stays as the base has it; the leaf that gains the two flops is a touched net. The sign-off configuration's frozen table holds the ports, pins, pin order, outline, clock tree and placement to the base, names each removed cell (the table is written by the ECO stage and its committed copy is checked against it), and its goal caps the cells added or moved at 300. On the base of release 1.1 the stage added 279 cells, removed 180 and moved none, ran five scratch sessions that routed 545 nets in the last (364 touched and 181 held nets that the markers freed), and the frozen check read 700 nets rerouted, the 180 nets of the removed cells included; the slip revision signed off with setup +16.1 ps at SS and hold +2.3 ps at FF (runs/18). Release 1.0.1's slip revision was made before this change: its ECO routed every signal net again on the base's guides and signed off with setup +19.2 ps at SS and hold +3.4 ps at FF (runs/15).
 
 Known limits
 ------------
 
 - The SRAM macros (fakeram7_128x64, fakeregfile_128x64, fakeregfile_64x64) have typical-only Liberty views, which the constraints derate twice as hard as the cells (0.90 and 1.10). Their power is the specification's 2 mW each, so every power and IR figure above is an estimate.
 - The macros have no layout in the kit, so they are empty in both levels' GDS, and the chip's own macro layouts must be merged in.
-- Hold at SS on the engines' outputs rests on flat timing, and the flat hold margin at FF is +4.1 ps (runs/12).
+- Hold at SS on the engines' outputs rests on flat timing, and the flat hold margin at FF is +2.3 ps in release 1.1 (runs/18; +4.1 ps in runs/12).
 - In shift, the timer passes no edge through a clock gate whose enable is held, so the engines' gated registers are not timed there (476 of 30,812 in flat timing, runs/10).
-- The sign-off DRC run covers 191 of the top's 954 windows, and markers in the 19 rules that stock blocks also break are not judged (runs/12). In release 1.0.1's slip revision every window that holds an ECO cell was among those checked, but every signal net was routed again, and the deck judged the new wires of the checked windows only (runs/15).
-- The slip revision's sequencer loop has +328.8 ps at SS against +465.3 ps in the base: the slip term lengthens the loop's worst path (runs/14).
-- Release 1.0.1 is signed off at commit 36db332 (runs/15). The flow after it (hold repair by path class at the top, the ECO's own routing) has run only in trials (runs/16); the README gives the state of each level.
+- The sign-off DRC run covers 191 of the top's 954 windows, and markers in the 19 rules that stock blocks also break are not judged (runs/12). In release 1.0.1's slip revision every window that holds an ECO cell was among those checked, but every signal net was routed again, and the deck judged the new wires of the checked windows only (runs/15). In release 1.1 the new wires lie around the sequencer, where the command's routing check and lvs judge them over the whole die, and the 12 windows that hold its 279 cells were all among the 191 that the DRC deck checked (runs/18).
+- The slip revision's sequencer loop has +305.0 ps at SS against +466.0 ps in the base in release 1.1 (runs/18; +328.8 against +465.3 ps in runs/14): the slip term lengthens the loop's worst path.
+- The ECO's scratch router holds the other wires as obstructions; a held net is freed when it has a shape within 0.05 um of a router marker, or within 1 um of a marker between routed nets, so the stage reroutes more nets than the markers name (181 held nets in release 1.1). The stage stops after six scratch sessions; release 1.1 needed five.
+- Release 1.1 is signed off at 9025df0 (runs/18), release 1.0.1 at 36db332 (runs/15).

@@ -265,7 +265,7 @@ The margins cover what a stage's estimate loses by the time the routed level is 
 
 At the top, a scan flop's QN to the next flop's SI lost at most 12.1 ps from global route to extraction (7.4 ps in 99 of 100 hops), a flop to a D pin 16.1 ps (10.6 ps) and a flop to a buffer macro's input 20.8 ps (17.5 ps); from the tree's estimate the losses were 5 to 10 ps larger. A hop from one scan flop to the next on the same clock leaf, with about 30 ps of clock-to-QN against an SI hold of 5 to 15 ps, needs no buffer, and every scan hop short of hold ran between two leaves. Scan inputs are therefore held out of the first hold pass by a hold false path that exists only in the flow's session, and repaired to their own margin in a second pass; the sign-off constraints have no such exception. The routing stage repairs hold on incremental global routes of the nets that the new buffers change, since a fresh global route moved the top's worst setup path by up to 36 ps, and where setup falls under its margin it repairs setup and then hold again, up to three rounds. The final stage mends the few hold or slew misses left after extraction by Vt swaps, which change no wire.
 
-The top's first release carried 3,943 hold buffers at a single margin of 25 ps, four of five on scan hops; repaired this way, the build of runs/17 inserted 1,141 (921 at the tree stage, 178 at the routing stage, 42 at the port step).
+The top's first release carried 3,943 hold buffers at a single margin of 25 ps, four of five on scan hops; repaired this way, the builds of runs/17 and of release 1.1 (runs/18) inserted 1,141 (921 at the tree stage, 178 at the routing stage, 42 at the port step), 799 of them left in the final database.
 
 Engine port budgets
 -------------------

@@ -24,5 +24,13 @@ Each release is named by the commit at which its build and sign-off ran. A build
      - SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 30 passed
      - SIGNOFF PASS, 30 passed; release run SIGNOFF PASS, 31 passed
      - runs/15
+   * - 1.1
+     - 9025df0 (base built at 578b9a4 with the ECO change in the work tree; no base input differs between them)
+     - SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed; release run SIGNOFF PASS, 32 passed
+     - runs/18
 
 Release 1.0 is open on one item at every level: the locked goal ``die_aspect`` named figures that the sign-off command does not measure, and the tops' ``levels`` item followed the engine's verdict. Release 1.0.1 has the same RTL, flow and layout as 1.0, and every figure of 1.0; its limits compute the aspect from the measured die width and height, and it is signed off. The counts of passed checks differ between a release's full run and its release run where the full run had no locked files beside it (``lock``) or renewed the record (``record``).
+
+Release 1.1 keeps release 1.0.1's RTL, engine, outline, pins, grid, macro places and clock tree structure. At the top it repairs hold by path class after each stage's last setup repair (1,141 hold buffers inserted against 3,943), and its slip ECO routes only its own nets with every other wire held (700 nets rerouted against 37,504).

@@ -369,3 +369,14 @@ Slack is at SS with 5% OCV and 30 ps setup uncertainty, hold at FF with 8 ps; be
      - 85 routing violations in the slip top
      - 4,703.8 (top)
      - 17-release-1.1-build.rst
+   * - release 1.1 (signed off)
+     - 9025df0 (base at 578b9a4, no base input changed)
+     - all three
+     - full sign-off with --record and release runs; SIGNOFF PASS at cdpc_engine, cdpc_tile and cdpc_tile-eco
+     - +16.1 (top and slip top)
+     - 0
+     - +2.3 (top and slip top)
+     - 0
+     - 0 router violations, DRC pass; slip ECO 700 nets rerouted
+     - 4,703.8 (top), 4,715.2 (slip top)
+     - 18-release-1.1.rst

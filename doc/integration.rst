@@ -174,14 +174,14 @@ The specification's static IR limit of 3% per rail is shared between the levels,
      - 1.66%
      - 2.15%
      - 2.5%
-     - runs/10, sign-off power and IR checks
+     - runs/10 and release 1.1 (runs/18), sign-off power and IR checks
    * - sum, a bound
      - 2.05%
      - 2.52%
      - 3%
      -
 
-The engine draws 61.6 mW at TT on the sustained workload (runs/08), and the tile 323.0 mW, of which 306.5 mW are the engines and the buffer macros (runs/10). All power and IR figures are estimates (see Known limits).
+The engine draws 61.6 mW at TT on the sustained workload (runs/08), and the tile 323.0 mW, of which 306.5 mW are the engines and the buffer macros (runs/10); in release 1.1 the tile draws 322.7 mW and the slip revision 322.7 mW (runs/18). All power and IR figures are estimates (see Known limits).
 
 Engine views in the top
 -----------------------

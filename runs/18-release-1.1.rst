@@ -147,6 +147,11 @@ Project checks
 
 The make's project checks all passed. On the base (``make checks``): scan shift of every chain at both levels (33,690 scan flops at the top, the longest chain 1,926) with the broken-chain case failing as it must; the four-state simulation, with its no-reset case failing (14,292 unknown control samples); flat timing in both modes at SS and FF (setup +16.1 ps at SS, hold +2.3 ps at FF in func); the latency and trace scripts (40,641 cycles match the golden trace); the SLVT share (engine 21.99%, top 0.40%); the pin order with its failing case. On the slip revision (``make eco-checks``): scan shift with the two new flops (33,692); the four-state simulation with one slip; flat timing; the latency script on ``sl_eight`` (take latency 8 cycles) and on the base RTL under the same bench, where it fails as it must; the trace match with slip low (40,641 cycles); the SLVT share (0.40%, 139 of 34,989 cells); the DRC windows: the 279 ECO cells lie in 12 windows, all 12 among those that the deck checked. ``make handoff`` found every level's and revision's hand-off set complete.
 
+Continuous integration
+----------------------
+
+``.ci/run`` with an empty HOME on a fresh clone of 9025df0, while the release runs went on: 18 passed, 0 failed in 872 s. The commits after 9025df0 change documents and run records only.
+
 Report excerpts
 ---------------
 

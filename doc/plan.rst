@@ -234,7 +234,7 @@ The engine's Liberty view holds for the edges that the engine was signed off wit
 
 Each corner's view is written in a session of its own, without the SDC's port driver and output load, which write_timing_model would otherwise count into the arcs. The view gives one clock-to-output arc for each output, from the latest arrival, and the top reads it for hold as well. The fast view's arcs are therefore moved to the earliest arrival of each output, since hold binds at the fast corner and setup there has over 350 ps to spare. The slow view keeps the latest arrival for setup, so the top's hold at the slow corner on the engines' outputs rests on flat timing.
 
-Leaves that are slow or long get a buffer of their own in front of their far sinks: a clock net whose far registers or engine pins see more than 65 ps at the slow corner by the flow's estimate, and, at the top, a register clock pin farther than 50 um from its driver, whatever its estimate. The second rule came from a ring register 89 um from a long-wire repair buffer on its clock, which the estimate put at 43 ps and sign-off measured at 63 ps at the typical corner once the router had kept its wire on M2 and M3. On the top it splits three of the ring clock's repair-buffer nets (8 register pins); the tree's structure is otherwise as before.
+Leaves that are slow or long get a buffer of their own in front of their far sinks: a clock net whose far registers or engine pins see more than 65 ps at the slow corner by the flow's estimate, and, at the top, a register clock pin farther than 50 um from its driver, whatever its estimate. The second rule came from a ring register 89 um from a long-wire repair buffer on its clock, which the estimate put at 43 ps and sign-off measured at 63 ps at the typical corner once the router had kept its wire on M2 and M3. On the top it splits three of the ring clock's repair-buffer nets (8 register pins); the tree's structure is otherwise as before. In release 1.1 the command reads the top's clock latency at 442.3 ps on average and its skew at 71.9 ps, and the engine's at 270 ps and 35.9 ps (runs/18).
 
 Timing repair
 -------------

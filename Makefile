@@ -8,7 +8,7 @@ ENGINE := $(BUILD)/engine
 TILE := $(BUILD)/tile
 
 .PHONY: test flow signoff checks eco-checks handoff flat-timing power bumps pictures engine-cts engine-route engine-final engine-views tile-cts tile-route tile-final tile-views scan-shift fourstate engine-synth engine-floorplan engine-pdn engine-taps engine-scan engine-place engine-abstract \
-	tile-synth tile-floorplan tile-pdn tile-taps tile-scan tile-place clean-engine clean-tile pins tile-eco eco-tree FORCE
+	tile-synth tile-floorplan tile-pdn tile-taps tile-scan tile-place tile-spares clean-engine clean-tile pins tile-eco eco-tree FORCE
 
 flow: tile-place engine-abstract
 
@@ -202,7 +202,12 @@ $(TILE)/scan.odb: $(TILE)/taps.odb flow/scan.tcl
 $(TILE)/place.odb: $(TILE)/scan.odb $(ENGINE_VIEWS) flow/place.tcl flow/cdpc_tile.sdc
 	$(call run_stage,flow/place.tcl,$(TILE_ENV),4)
 
-$(TILE)/stitch.odb: $(TILE)/place.odb $(ENGINE)/reports/scan_chains.rpt flow/scan_stitch.tcl
+# Spare gates and scan flops for metal-only changes: a cluster at the read sequencer, one at the slip
+# pin and small groups along the strip. The spare flops join the chains in the stitch stage.
+$(TILE)/spares.odb: $(TILE)/place.odb flow/spares.tcl
+	$(call run_stage,flow/spares.tcl,$(TILE_ENV) SPARE_REPORT=$(TILE)/reports/spares.rpt,4)
+
+$(TILE)/stitch.odb: $(TILE)/spares.odb $(ENGINE)/reports/scan_chains.rpt flow/scan_stitch.tcl
 	$(call run_stage,flow/scan_stitch.tcl,$(TILE_ENV) CHAIN_REPORT=$(TILE)/reports/scan_chains.rpt \
 		ENGINE_CHAIN_REPORT=$(ENGINE)/reports/scan_chains.rpt,4)
 
@@ -325,14 +330,18 @@ signoff: $(ENGINE_VERDICT) $(TILE_VERDICT) $(ECO_VERDICT) checks eco-checks hand
 			$(BUILD)/signoff/$$run/report.json || exit 1; done
 
 # SLIP REVISION (ECO)
-# The slip revision is built from the base's final top. The patches in eco/ are applied to a copy of
-# rtl/ and tb/, the copy's top is synthesized as the base's was, and the changed registers' fan-in
-# cones are copied into the routed database, which is then routed incrementally, filled and streamed.
+# The slip revision is a metal-only change of the base's final top. The patches in eco/ are applied to
+# a copy of rtl/ and tb/, and the copy's top is synthesized as the base's was. eco/patch.py derives
+# the change from the base's final netlist and that netlist, mapped onto the spares' masters and
+# proved, and the edit stage connects it on the base's spare cells. Only the touched nets are routed
+# again; no cell is added, removed, moved or resized.
 ECO ?= $(BUILD)/tile_eco
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_START ?= $(TILE)/6_final.odb
 ECO_START_SYNTH ?= $(TILE)/synth.v
 ECO_START_CHAINS ?= $(TILE)/reports/scan_chains.rpt
+ECO_START_NETLIST ?= $(TILE)/6_final.v
+ECO_START_SPARES ?= $(TILE)/reports/spares.rpt
 ECO_START_SPEF ?= $(BUILD)/signoff/cdpc_tile/parasitics
 ECO_ENGINE_GDS ?= $(ENGINE)/6_final.gds
 # The tree exists only once its rule has run, so the file list is read in the recipe, not when make
@@ -356,21 +365,24 @@ $(ECO)/synth.v: $(ECO)/tree.stamp flow/tile/config.mk
 $(ECO)/1_synth.v: $(ECO)/synth.v
 	cp $< $@
 
-# The edits: fan-in cones of the sequencer's changed registers, from the new netlist.
-$(ECO)/cones.tcl: $(ECO)/synth.v $(ECO_START_SYNTH) eco/cones.py
-	python3 eco/cones.py --module read_sequencer --instance u_seq --start $(ECO_START_SYNTH) \
-		--new $(ECO)/synth.v --liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*" --output $@ \
-		> $(ECO)/cones.log
+# The patch: a select on the slip term at each changed next state or at a net shared by several,
+# from take_q, take_enable and slip_q, with the patched function mapped onto the spares' masters.
+# The Liberty files give every cell's function; the mapping uses the spares' RVT masters only.
+$(ECO)/patch.tcl: $(ECO)/synth.v $(ECO_START_NETLIST) $(ECO_START_SYNTH) $(ECO_START_SPARES) eco/patch.py
+	python3 eco/patch.py --base $(ECO_START_NETLIST) --base-synth $(ECO_START_SYNTH) --new $(ECO)/synth.v \
+		--module read_sequencer --instance u_seq --select take_q take_enable slip_q --spares $(ECO_START_SPARES) \
+		--liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*" "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*" \
+		--output $@ > $(ECO)/patch.log || { tail -20 $(ECO)/patch.log; exit 1; }
 
 # The start's parasitics come from the base top's sign-off run, which must have run first; it is an
 # order-only prerequisite, so that a later run of the base alone does not redo the ECO. The edit
 # stage leaves the touched nets without wires, and they are routed in a scratch session with every
 # other wire held, on 12 threads as the base top's routing; under make -j 3 signoff only one-thread
 # checks run beside it. The splice puts their wires into the patched database.
-$(ECO)/patched.odb: $(ECO_START) $(ECO)/cones.tcl eco/slip.tcl flow/figures.tcl | $(TILE_VERDICT)
-	$(call run_stage,eco/slip.tcl,$(TILE_ENV) EDITS=$(ECO)/cones.tcl START_SPEF=$(ECO_START_SPEF) \
+$(ECO)/patched.odb: $(ECO_START) $(ECO)/patch.tcl eco/spare_patch.tcl | $(TILE_VERDICT)
+	$(call run_stage,eco/spare_patch.tcl,$(TILE_ENV) EDITS=$(ECO)/patch.tcl START_SPEF=$(ECO_START_SPEF) \
 		START_CHAINS=$(ECO_START_CHAINS) CHAIN_REPORT=$(ECO)/reports/scan_chains.rpt \
-		FROZEN_TABLE=$(ECO)/frozen.toml TOUCHED_NETS=$(ECO)/touched_nets.txt,4)
+		TOUCHED_NETS=$(ECO)/touched_nets.txt,4)
 
 # The scratch session holds every other wire as routing obstructions. A held net in a router marker
 # (one with a shape within 0.05 um of it), or one near a marker between routed nets that the router
@@ -400,9 +412,9 @@ $(ECO)/route.odb: $(ECO)/patched.odb eco/route_touched.tcl eco/splice_touched.tc
 	done; \
 	test -f $@ || { echo "markers against held nets after six attempts"; exit 1; }
 
-$(ECO)/6_final.odb: $(ECO)/route.odb flow/finish.tcl flow/swap.tcl flow/figures.tcl
-	$(call run_stage,flow/finish.tcl,$(TILE_ENV),4)
-	$(call run_swaps)
+# No Vt swap here: a swap changes a cell's master, which a metal-only change may not.
+$(ECO)/6_final.odb: $(ECO)/route.odb flow/finish.tcl flow/figures.tcl
+	$(call run_stage,flow/finish.tcl,$(TILE_ENV) VT_SWAPS=0,4)
 	python3 scripts/vt_share.py $(@:.odb=.v)
 
 $(ECO)/6_final.gds: $(ECO)/6_final.odb $(ECO_ENGINE_GDS)
@@ -607,6 +619,7 @@ tile-pdn: $(TILE)/pdn.odb
 tile-taps: $(TILE)/taps.odb
 tile-scan: $(TILE)/scan.odb
 tile-place: $(TILE)/stitch.odb $(TILE)/reports/place.rpt
+tile-spares: $(TILE)/spares.odb
 tile-cts: $(TILE)/cts.odb
 tile-route: $(TILE)/route.odb
 tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/1_synth.v

@@ -27,21 +27,21 @@
      end
    end
  
-@@ -65,26 +69,49 @@
+@@ -65,26 +69,50 @@
    reg [5:0] word;
    reg [7:0] block;
    reg       tail_valid;
 +  reg       block_end;          // word is 54 or 55
  
--  wire last_word = (word == 6'd55);
 +  wire advance = take_q && take_enable;
 +  wire skip = advance && slip_q;
-+  wire last_word = block_end && word[0];
+   wire last_word = (word == 6'd55);
    wire tail_word = (word[5:3] == 3'b000);
  
-+  // A slip take moves the reader by two words. Both steps and their block
-+  // end tests are formed side by side from the registered word and
-+  // block_end, so slip_q only picks one of them at the last mux.
++  // A slip take moves the reader by two words. Its step and block end test
++  // are formed beside the plain ones, so slip_q only picks one of them at
++  // the last select. last_word keeps its own decode, so that with slip low
++  // every next state is the one without slip.
 +  wire [5:0] plus_one = word + 6'd1;
 +  wire [5:0] plus_two = {word[5:1] + 5'd1, word[0]};
 +  wire       wrap = slip_q ? block_end : last_word;
@@ -82,7 +82,7 @@
    // EARLY AND LATE TAKES
    // The block counts wrap at 256, so their differences are read as signed.
    // Both counts step one edge after the macro write, which matches a take
-@@ -94,17 +121,20 @@
+@@ -94,17 +122,20 @@
    wire [7:0] x_ahead = x_started - block;
    wire [7:0] y_ahead = y_started - block;
  
@@ -110,7 +110,7 @@
    wire       x_read = take_q && !x_early && !x_late;
    wire       y_read = take_q && !y_early && !y_late;
  
-@@ -135,8 +165,8 @@
+@@ -135,8 +166,8 @@
        x_re1_q <= 1'b0;
        x_word_q <= 1'b0;
      end else begin
@@ -121,7 +121,7 @@
        x_word_q <= take_q;
      end
    end
-@@ -148,26 +178,26 @@
+@@ -148,26 +179,26 @@
        y_re1_q <= 1'b0;
        y_word_q <= 1'b0;
      end else begin

@@ -188,7 +188,10 @@ proc endpoint_path {name} {
   }
   return [find_timing_paths -path_delay min -to $endpoint]
 }
-for {set round 0} {$round < 4} {incr round} {
+# A metal-only change sets VT_SWAPS to 0, since a swap changes the cell's master; its misses are only
+# reported.
+set vt_swaps [expr {![info exists ::env(VT_SWAPS)] || $::env(VT_SWAPS)}]
+for {set round 0} {$round < ($vt_swaps ? 4 : 0)} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1]
   if {![llength $paths]} break
   # A swap invalidates the paths and pins found before it (OpenSTA aborts on a stale path), so each
@@ -244,7 +247,7 @@ foreach line [split $report \n] {
     }
   }
 }
-foreach name $drivers {
+foreach name [expr {$vt_swaps ? $drivers : {}}] {
   set inst [get_cells $name]
   set master [get_property $inst ref_name]
   if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} twin] || [get_lib_cells -quiet */$twin] eq ""} continue

@@ -8,7 +8,7 @@ were checked. It exits 1 when a file is missing or unreadable, or when --require
 cell's window was not checked.
 
 Usage: drc_windows.py --drc DIR --def FILE --cells FILE [--require-all] [--die W,H]
---cells is the ECO report (eco.rpt): the lines after 'added N' name the added cells.
+--cells is the ECO report (eco.rpt): the lines after 'used N' (spare cells) or 'added N' name the cells.
 """
 import argparse
 import glob
@@ -30,7 +30,7 @@ def fail(message):
 parser = argparse.ArgumentParser()
 parser.add_argument("--drc", required=True, help="the sign-off run's drc folder")
 parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for the cells' places")
-parser.add_argument("--cells", required=True, help="ECO report with the added cells")
+parser.add_argument("--cells", required=True, help="ECO report with the used or added cells")
 parser.add_argument("--require-all", action="store_true")
 args = parser.parse_args()
 
@@ -47,10 +47,10 @@ with open(args.cells) as report:
         if match and not line.startswith(" "):
             section = match.group(1)
             continue
-        if section == "added" and line.startswith("  "):
+        if section in ("added", "used") and line.startswith("  "):
             names.append(line.split()[0])
 if not names:
-    fail(f"no added cells in {args.cells}")
+    fail(f"no used or added cells in {args.cells}")
 
 text = open(args.def_file).read()
 units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)

@@ -1,4 +1,4 @@
-include = ["signoff/cdpc_tile.limits.toml", "signoff/cdpc_tile.bumps.toml", "signoff/cdpc_tile-eco.frozen.toml"]
+include = ["signoff/cdpc_tile.limits.toml", "signoff/cdpc_tile.bumps.toml"]
 name = "cdpc_tile-eco"
 design = "$eco/cdpc_tile-eco.json"
 
@@ -12,13 +12,12 @@ odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
 # FROZEN AGAINST THE BASE
-# The new flops are clock sinks that the base lacks, and the removed cells are the synthesized gates
-# of the sequencer's old next-state cones with the repair buffers inside them. The ECO stage writes
-# the table with each removed cell by name (signoff/cdpc_tile-eco.frozen.toml), and the committed
-# copy must equal the one just built.
-[[rebuilt]]
-committed = "signoff/cdpc_tile-eco.frozen.toml"
-built = "$eco/frozen.toml"
+# A metal-only change: the patch is made of the base's spare cells, so every cell keeps its master,
+# place and orientation, and the clock tree and the chains keep their sinks and order.
+[frozen]
+start = "build/tile/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "the slip change is made on the base's spare gates and spare scan flops, which carry their clock leaves and chain places from the base"
 
 # ECO SIZE
 [[goal]]

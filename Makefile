@@ -207,6 +207,9 @@ $(TILE)/place.odb: $(TILE)/scan.odb $(ENGINE_VIEWS) flow/place.tcl flow/cdpc_til
 $(TILE)/spares.odb: $(TILE)/place.odb flow/spares.tcl
 	$(call run_stage,flow/spares.tcl,$(TILE_ENV) SPARE_REPORT=$(TILE)/reports/spares.rpt,4)
 
+$(TILE)/reports/spares.rpt: $(TILE)/spares.odb
+	@test -f $@
+
 $(TILE)/stitch.odb: $(TILE)/spares.odb $(ENGINE)/reports/scan_chains.rpt flow/scan_stitch.tcl
 	$(call run_stage,flow/scan_stitch.tcl,$(TILE_ENV) CHAIN_REPORT=$(TILE)/reports/scan_chains.rpt \
 		ENGINE_CHAIN_REPORT=$(ENGINE)/reports/scan_chains.rpt,4)
@@ -285,6 +288,10 @@ $(TILE)/views/cdpc_tile_%.lib: $(TILE)/6_final.odb flow/views.tcl flow/cdpc_tile
 
 $(ENGINE)/views/cdpc_engine.v $(ENGINE)/views/cdpc_engine.sdc: $(ENGINE)/6_final.odb
 	mkdir -p $(@D) && cp $(<:.odb=$(suffix $@)) $@
+
+# The final stage writes the netlist beside the database.
+$(TILE)/6_final.v: $(TILE)/6_final.odb
+	@test -f $@
 
 $(TILE)/views/cdpc_tile.v $(TILE)/views/cdpc_tile.sdc: $(TILE)/6_final.odb
 	mkdir -p $(@D) && cp $(<:.odb=$(suffix $@)) $@

@@ -431,7 +431,7 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb $(ECO_ENGINE_GDS)
 $(ECO)/reports/loop.rpt: $(ECO)/6_final.odb eco/loop.tcl
 	INPUT=$(ECO_START) SPEF=$(ECO_START:.odb=.spef) LABEL=base $(STAGE_ENV) $(TILE_ENV) CORNERS=slow \
 		openroad -threads 4 -no_splash -exit eco/loop.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
-	INPUT=$< SPEF=$(<:.odb=.spef) LABEL=slip $(STAGE_ENV) $(TILE_ENV) CORNERS=slow \
+	INPUT=$< SPEF=$(<:.odb=.spef) LABEL=slip ECO_REPORT=$(ECO)/reports/eco.rpt $(STAGE_ENV) $(TILE_ENV) CORNERS=slow \
 		openroad -threads 4 -no_splash -exit eco/loop.tcl >> $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
 
@@ -488,6 +488,12 @@ eco-checks: $(ECO)/reports/scan_shift.log $(ECO)/reports/latency_base_rtl.log $(
 	WORK=$(ECO)/trace DESIGN=$(ECO)/cdpc_tile-eco.json scripts/trace_match.sh
 	python3 scripts/vt_share.py --top cdpc_tile $(ECO)/6_final.v
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py --drc $(ECO_OUT)/drc --def $(ECO)/6_final.def --cells $(ECO)/reports/eco.rpt
+	@# The patch's proof, failing as it must on the patch with one select's data inputs swapped.
+	! python3 eco/patch.py --base $(ECO_START_NETLIST) --base-synth $(ECO_START_SYNTH) --new $(ECO)/synth.v \
+		--module read_sequencer --instance u_seq --select take_q take_enable slip_q --spares $(ECO_START_SPARES) \
+		--liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*" "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*" \
+		--output $(ECO)/patch_broken.tcl --broken > $(ECO)/patch_broken.log
+	grep -q "^patch: FAIL: the broken patch" $(ECO)/patch_broken.log
 
 # HAND-OFF SETS
 # Each level and revision: database, GDS, LEF, Liberty and SPEF for each corner, netlist and the SDC of
@@ -650,10 +656,14 @@ bumps: $(TILE)/pdn.odb scripts/bumps.tcl
 # Layout pictures for a run record (make pictures RUN=09), from each level's GDS. The Python must
 # have the klayout module.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-pictures: $(ENGINE)/6_final.gds $(TILE)/6_final.gds scripts/layout_picture.py
+pictures: $(ENGINE)/6_final.gds $(TILE)/6_final.gds $(TILE)/reports/spares.rpt scripts/layout_picture.py
 	test -n "$(RUN)"
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py --width 300 $(ENGINE)/6_final.gds runs/img/engine_final_$(RUN).png
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(TILE)/6_final.gds runs/img/tile_final_$(RUN).png
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --spares $(TILE)/reports/spares.rpt --mark 4 \
+		$(TILE)/6_final.gds runs/img/tile_spares_$(RUN).png
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --spares $(TILE)/reports/spares.rpt --mark 1 --width 600 \
+		--box $(ECO_WINDOW) $(TILE)/6_final.gds runs/img/tile_spares_window_$(RUN).png
 
 # The slip revision's top, a window around the read sequencer with the M1 shapes that differ from
 # the base's (the ECO's added and removed cells show as clusters; the scattered shapes are the

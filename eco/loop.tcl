@@ -19,6 +19,20 @@ foreach cell [all_registers -cells] {
     lappend loop $cell
   }
 }
+# In the slip revision the new registers are spare flops, named in the ECO report's 'used' section as
+# 'register KEY'; they belong to the sequencer and to its loop.
+if {[info exists ::env(ECO_REPORT)]} {
+  set report [open $::env(ECO_REPORT)]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^  (\S+) \S+ register (\S+)$} $line -> name key]} {
+      set cell [get_cells $name]
+      lappend registers $cell
+      lappend loop $cell
+      puts "$::env(LABEL) register $key on $name"
+    }
+  }
+  close $report
+}
 foreach {what from to} [list loop $registers $loop sequencer $registers $registers] {
   set path [find_timing_paths -from $from -to $to -path_delay max -corner slow -group_path_count 1]
   puts [format "%s %s setup slack at SS %.1f ps, %s to %s" $::env(LABEL) $what [get_property $path slack] \

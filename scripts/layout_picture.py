@@ -13,6 +13,9 @@ parser.add_argument("--width", type=int, default=700)
 parser.add_argument("--layers", default="20,30,40,50", help="GDS layer numbers shown (M2 to M5 by default)")
 parser.add_argument("--box", help="x0,y0,x1,y1 in um: a window of the die instead of the whole top cell")
 parser.add_argument("--diff", help="a second GDS: only the shapes in one of the two, not in both, are drawn")
+parser.add_argument("--spares", help="the spare stage's report (name master cluster x y): each spare is drawn "
+                    "as a square mark, white in the sequencer's cluster, yellow at the slip pin, cyan elsewhere")
+parser.add_argument("--mark", type=float, default=3.0, help="the spare marks' side in um")
 args = parser.parse_args()
 
 properties = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/KLayout/asap7.lyp")
@@ -59,16 +62,43 @@ view = lay.LayoutView()
 view.load_layout(gds, True)
 view.load_layer_props(properties)
 view.max_hier()
+mark_layers = {"seq": (236, 0xffffff), "slip": (237, 0xffff00), "site": (238, 0x00e0ff)}
+if args.spares:
+    import klayout.db as db
+    if not os.path.isfile(args.spares):
+        sys.exit(f"layout_picture: no {args.spares}")
+    layout = view.active_cellview().layout()
+    top = layout.top_cell()
+    count = 0
+    for line in open(args.spares):
+        fields = line.split()
+        if not fields or not fields[0].startswith("spare_"):
+            continue
+        if len(fields) < 5 or fields[2] not in mark_layers:
+            sys.exit(f"layout_picture: unread spare line: {line.strip()}")
+        x, y = float(fields[3]), float(fields[4])
+        half = args.mark / 2
+        index = layout.layer(mark_layers[fields[2]][0], 0)
+        top.shapes(index).insert(db.DBox(x - half, y - half, x + half, y + half))
+        count += 1
+    if not count:
+        sys.exit(f"layout_picture: no spare in {args.spares}")
+    view.add_missing_layers()
 # One plain colour for each metal, so that dense areas do not blur into white.
 colours = [0x4060ff, 0x40c040, 0xffa030, 0xff4040, 0xc060ff]
 shown_layers = [int(number) for number in args.layers.split(",")]
+mark_colours = {number: colour for number, colour in mark_layers.values()} if args.spares else {}
 shown = 0
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
-    visible = node.source_layer in shown_layers and node.source_datatype == 0
+    visible = (node.source_layer in shown_layers or node.source_layer in mark_colours) and node.source_datatype == 0
     node.visible = visible
-    if visible:
+    if visible and node.source_layer in mark_colours:
+        node.fill_color = mark_colours[node.source_layer]
+        node.frame_color = mark_colours[node.source_layer]
+        node.dither_pattern = 0
+    elif visible:
         colour = colours[shown_layers.index(node.source_layer) % len(colours)]
         node.fill_color = colour
         node.frame_color = colour

@@ -74,11 +74,12 @@ if args.spares:
         fields = line.split()
         if not fields or not fields[0].startswith("spare_"):
             continue
-        if len(fields) < 5 or fields[2] not in mark_layers:
+        cluster = fields[2].rstrip("0123456789") if len(fields) >= 5 else ""
+        if cluster not in mark_layers:
             sys.exit(f"layout_picture: unread spare line: {line.strip()}")
         x, y = float(fields[3]), float(fields[4])
         half = args.mark / 2
-        index = layout.layer(mark_layers[fields[2]][0], 0)
+        index = layout.layer(mark_layers[cluster][0], 0)
         top.shapes(index).insert(db.DBox(x - half, y - half, x + half, y + half))
         count += 1
     if not count:

@@ -111,8 +111,11 @@ TILE_ENV += TOP_LAYER=M7
 # 25 ps put a buffer on four of five scan hops (3,690 at the tree). A register clock pin over 50 um
 # from its driver gets a buffer beside it whatever its estimate: a ring register 89 um from a repair
 # buffer on its clock saw 63 ps at TT in one trial, with the router's wire on M2 and M3 (runs/16).
+# On the last global route the top repairs slew once more, to a margin of 40%: a multiplier input net of
+# 22 loads, 64 um from its BUFx5 driver on M2 to M4, estimated 227 ps at its far pins on that route
+# and 375 ps once extracted (1.65 times, release 1.3's first build), and failed sign-off's 320 ps.
 TILE_ENV += SETUP_MARGIN=40 SLEW_MARGIN=30 CLOCK_PIN_SLEW=65 CLOCK_PIN_DISTANCE=50 HOLD_MARGIN=15 SCAN_HOLD_MARGIN=4 \
-	ROUTE_HOLD_MARGIN=12 ROUTE_SCAN_HOLD_MARGIN=7
+	ROUTE_HOLD_MARGIN=12 ROUTE_SCAN_HOLD_MARGIN=7 ROUTE_SLEW_MARGIN=40
 # The engine repairs hold in the same order, with the same margins by class at the routing stage, where
 # its estimate loses what the top's does: one margin of 10 ps at both stages, repaired before the
 # routing stage's setup repair, put 1,283 hold buffers into the engine of release 1.1, 751 of the 1,063

@@ -414,9 +414,9 @@ foreach name $endpoints {
     set path [find_timing_paths -to $pin -path_delay min -corner fast]
     if {![llength $path]} break
     set slack [get_property $path slack]
-    set before [expr {[dict exists $start_hold $name] ? [dict get $start_hold $name] : $margin}]
-    if {$slack >= min($margin, $before)} break
-    puts [format "ECO: %s hold %.1f ps at FF, %.1f ps before the patch" $name $slack $before]
+    set start [expr {[dict exists $start_hold $name] ? [dict get $start_hold $name] : $margin}]
+    if {$slack >= min($margin, $start)} break
+    puts [format "ECO: %s hold %.1f ps at FF, %.1f ps before the patch" $name $slack $start]
     set iterm [sta::sta_to_db_pin $pin]
     set buffer [take_spare BUFx2_ASAP7_75t_R [center [$iterm getInst]]]
     set net [odb::dbNet_create $block eco_hold_$hold_buffers]

@@ -94,6 +94,12 @@ if {$::route_hold_margin ne ""} {
     if {$round > 0 && $setup >= $::setup_margin} break
     puts [format "Hold round %d: setup WNS %.1f ps" $round $setup]
     global_route -start_incremental
+    # Slew on the last route: the repair above comes before legalization and the fresh route, whose
+    # estimate can be higher. Where the level sets a margin for this route, slew is repaired to it
+    # before hold, so that hold is repaired on the buffered nets.
+    if {$round == 0 && [margin ROUTE_SLEW_MARGIN ""] ne ""} {
+      repair_design -slew_margin [margin ROUTE_SLEW_MARGIN ""] -cap_margin $::slew_margin
+    }
     if {$round > 0} {
       repair_timing -setup -repair_tns 100 -setup_margin $::setup_margin
     }

@@ -377,11 +377,12 @@ $(ECO)/1_synth.v: $(ECO)/synth.v
 
 # The patch: a select on the slip term at each changed next state or at a net shared by several,
 # from take_q, take_enable and slip_q, with the patched function mapped onto the spares' masters.
-# The Liberty files give every cell's function; the mapping uses the spares' RVT masters only.
+# The Liberty files of every Vt give every base cell's function; the mapping uses the spares' RVT
+# masters only.
 $(ECO)/patch.tcl: $(ECO)/synth.v $(ECO_START_NETLIST) $(ECO_START_SYNTH) $(ECO_START_SPARES) eco/patch.py
 	python3 eco/patch.py --base $(ECO_START_NETLIST) --base-synth $(ECO_START_SYNTH) --new $(ECO)/synth.v \
 		--module read_sequencer --instance u_seq --select take_q take_enable slip_q --spares $(ECO_START_SPARES) \
-		--liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*" "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*" \
+		--liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*" \
 		--output $@ > $(ECO)/patch.log || { tail -20 $(ECO)/patch.log; exit 1; }
 
 # The start's parasitics come from the base top's sign-off run, which must have run first; it is an
@@ -494,7 +495,7 @@ eco-checks: $(ECO)/reports/scan_shift.log $(ECO)/reports/latency_base_rtl.log $(
 	@# The patch's proof, failing as it must on the patch with one select's data inputs swapped.
 	! python3 eco/patch.py --base $(ECO_START_NETLIST) --base-synth $(ECO_START_SYNTH) --new $(ECO)/synth.v \
 		--module read_sequencer --instance u_seq --select take_q take_enable slip_q --spares $(ECO_START_SPARES) \
-		--liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*" "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*" \
+		--liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*" \
 		--output $(ECO)/patch_broken.tcl --broken > $(ECO)/patch_broken.log
 	grep -q "^patch: FAIL: the broken patch" $(ECO)/patch_broken.log
 

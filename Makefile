@@ -403,7 +403,10 @@ $(ECO)/patched.odb: $(ECO_START) $(ECO)/patch.tcl eco/spare_patch.tcl | $(TILE_V
 # in all.
 ECO_ROUTE_ENV = $(STAGE_ENV) $(TILE_ENV) CONFLICTS=$(ECO)/conflicts.txt MARKER_DISTANCE_UM=1
 
-$(ECO)/route.odb: $(ECO)/patched.odb eco/route_touched.tcl eco/splice_touched.tcl
+# The scratch sessions take up to 26 GB and the splice's check up to 35 GB (release 1.3's trial, whose
+# check region spans the sequencer's registers from 164 to 403 um), so under make -j 3 the stage waits
+# for the base's checks and hand-off views, and nothing else of the make runs beside it.
+$(ECO)/route.odb: $(ECO)/patched.odb eco/route_touched.tcl eco/splice_touched.tcl | checks $(ENGINE_HANDOFF) $(TILE_HANDOFF)
 	mkdir -p $(@D)/logs $(@D)/reports
 	rm -f $@ $(ECO)/touched.odb && cp $(ECO)/touched_nets.txt $(ECO)/routed_nets.txt
 	for attempt in 1 2 3 4 5 6; do \

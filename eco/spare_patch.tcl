@@ -318,7 +318,17 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # GATES AND SELECTS ON SPARES
 # A spare input reads the copy of its base net, through the net's buffers, whose driver is nearest, so
 # that a long net such as the core reset is not routed again for one more load.
+# A buffer whose input a select takes over carries the patched value, not the base's, so the search
+# never passes it: reading past it would feed a select its own output (a loop) or give a gate the
+# patched value where the patch needs the base's.
+set moved_pins {}
+foreach item $patch_selects {
+  foreach pin [lindex $item 4] {
+    dict set moved_pins [string map {\\ ""} [join $pin /]] 1
+  }
+}
 proc nearest_copy {net point} {
+  global moved_pins
   lassign $point x y
   set best {}
   set queue [list $net]
@@ -340,6 +350,7 @@ proc nearest_copy {net point} {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
       if {[string match spare_* [$inst getName]]} continue
+      if {[dict exists $moved_pins [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL" && ![$output isSpecial]} {
         lappend queue $output
@@ -386,7 +397,165 @@ foreach item $patch_flops {
   rewire [[dict get $flop_of $key] findITerm D] [dict get $net_of $data]
 }
 
-# HOLD AND SLEW OF THE PATCH
+# SLEW OF THE PATCH'S NETS
+# The start's parasitics do not hold the patch's nets, so their slew is judged on placement estimates
+# for every net. A patch net whose worst load reads over 60% of the kit's 320 ps limit at the slow
+# corner gets spare buffers: the margin covers what an estimate can lose by extraction (a base net read
+# 227 ps on its last global route and 375 ps extracted, 1.65 times; plan, timing repair). Its loads are grouped along the strip,
+# at most 30 um and 10 loads a group. A spare buffer beside the driver drives a trunk, the groups
+# within 30 um of it hang on the trunk, and toward each side a chain of spare buffers, each about 50 um
+# on from the last, runs out to the farther groups from the nearest to the farthest; a group more
+# than 30 um from the chain's last buffer gets a buffer of its own at its middle. The spare buffers
+# nearest to those points are taken (the site groups along the strip each hold one). The select
+# terms reach the sequencer's registers from 164 to 403 um along the strip, and without buffers they
+# read 580 ps once extracted (release 1.3's trial).
+set slew_limit [expr {0.6 * 320}]
+set slew_index 0
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc spare_buffer {point why} {
+  global free used
+  set best {}
+  foreach master {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    if {![dict exists $free $master]} continue
+    foreach inst [dict get $free $master] {
+      set length [distance [center $inst] $point]
+      if {$best eq "" || $length < [lindex $best 0]} {
+        set best [list $length $master]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare buffer is left for $why"
+  }
+  set inst [take_spare [lindex $best 1] $point]
+  lappend used [list [$inst getName] [lindex $best 1] $why]
+  return $inst
+}
+proc buffered_net {input inst} {
+  global block slew_index
+  set net [odb::dbNet_create $block eco_slew_$slew_index]
+  incr slew_index
+  rewire [$inst findITerm A] $input
+  rewire [$inst findITerm Y] $net
+  return $net
+}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [net_loads $net] {
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+proc buffer_net {net} {
+  global dbu
+  set name [$net getName]
+  set keyed {}
+  foreach iterm [net_loads $net] {
+    lappend keyed [list [lindex [center [$iterm getInst]] 0] $iterm]
+  }
+  set groups {}
+  set group {}
+  set start ""
+  foreach item [lsort -integer -index 0 $keyed] {
+    lassign $item x iterm
+    if {$start ne "" && ($x - $start > 30 * $dbu || [llength $group] >= 10)} {
+      lappend groups $group
+      set group {}
+      set start ""
+    }
+    if {$start eq ""} {
+      set start $x
+    }
+    lappend group $iterm
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+  # A buffer beside the driver drives the trunk; the groups within 30 um of it hang on the trunk, and
+  # each side's chain runs out to its groups from the nearest to the farthest.
+  set trunk_buffer [spare_buffer [center [[$net getFirstOutput] getInst]] "driver of $name"]
+  set trunk [buffered_net $net $trunk_buffer]
+  set origin [center $trunk_buffer]
+  set buffers 1
+  foreach side {west east} {
+    set keyed {}
+    foreach group $groups {
+      set target [middle [lmap iterm $group {center [$iterm getInst]}]]
+      if {($side eq "west") == ([lindex $target 0] < [lindex $origin 0])} {
+        lappend keyed [list [distance $origin $target] $target $group]
+      }
+    }
+    set input $trunk
+    set from $origin
+    foreach item [lsort -integer -index 0 $keyed] {
+      lassign $item length target group
+      for {set step 0} {[distance $from $target] > 60 * $dbu} {incr step} {
+        if {$step >= 8} {
+          error "no chain of spare buffers reaches the loads of $name at [lmap v $target {expr {$v / $dbu}}] um"
+        }
+        set length [distance $from $target]
+        set point [list [expr {[lindex $from 0] + ([lindex $target 0] - [lindex $from 0]) * 50 * $dbu / $length}] \
+          [expr {[lindex $from 1] + ([lindex $target 1] - [lindex $from 1]) * 50 * $dbu / $length}]]
+        set inst [spare_buffer $point "repeater on $name"]
+        if {[distance [center $inst] $target] >= [distance $from $target] - 10 * $dbu} {
+          error "the spare buffer nearest to [lmap v $point {expr {$v / $dbu}}] um brings $name no nearer to its loads"
+        }
+        set input [buffered_net $input $inst]
+        set from [center $inst]
+        incr buffers
+      }
+      set output $input
+      if {[distance $from $target] > 30 * $dbu} {
+        set inst [spare_buffer $target "buffer of [llength $group] loads of $name"]
+        set output [buffered_net $input $inst]
+        incr buffers
+      }
+      foreach iterm $group {
+        rewire $iterm $output
+      }
+    }
+  }
+  puts [format "ECO: %s buffered, %d groups of loads, %d spare buffers" $name [llength $groups] $buffers]
+}
+set slew_buffers [llength $used]
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set slow {}
+  foreach net [$block getNets] {
+    if {![string match eco_* [$net getName]] || [$net getFirstOutput] eq "NULL"} continue
+    set worst [worst_load_slew $net]
+    if {$worst > $slew_limit} {
+      puts [format "ECO: %s worst load slew %.1f ps at SS (placement estimate), %d loads" [$net getName] $worst \
+        [llength [net_loads $net]]]
+      lappend slow $net
+    }
+  }
+  if {![llength $slow]} break
+  if {$round == 3} {
+    error "[llength $slow] patch nets over [format %.0f $slew_limit] ps after three rounds of spare buffers"
+  }
+  foreach net $slow {
+    buffer_net $net
+  }
+}
+puts "ECO: [expr {[llength $used] - $slew_buffers}] spare buffers for slew, every patch net under\
+[format %.0f $slew_limit] ps by placement estimates"
+
+# HOLD OF THE PATCH
 # The new nets get placement estimates and every other net keeps the start's extracted parasitics.
 # A changed or new register whose D pin is under the routing stage's hold margin at the fast corner,
 # and worse than before the patch, gets a spare buffer in front of it, nearest first; no cell is
@@ -432,17 +601,6 @@ foreach name $endpoints {
   }
 }
 puts "ECO: $hold_buffers spare hold buffers on [llength $endpoints] changed and new registers"
-set slow_outputs 0
-foreach item $used {
-  foreach pin [get_pins -quiet -of_objects [get_cells [lindex $item 0]] -filter "direction==output"] {
-    set slew [get_property $pin slew_max]
-    if {$slew > 0.8 * 320} {
-      puts "ECO: [lindex $item 0] output slew [format %.1f $slew] ps"
-      incr slow_outputs
-    }
-  }
-}
-puts "ECO: $slow_outputs spare outputs over 80% of the slew limit"
 loop_slack patched
 
 # TOUCHED NETS

@@ -238,8 +238,8 @@ Both revisions ship. They have the same ports, pins, outline, engines and clock 
      - ``signoff/cdpc_tile.toml``
      - ``signoff/cdpc_tile-eco.toml``
    * - change
-     - none
-     - two flops (``u_seq/slip_q``, ``u_seq/block_end``), the resynthesized next-state gates of 57 sequencer registers (the word and block counts, the tail flag, the read addresses and enables, the status events), the port buffer of ``slip`` and two hold buffers
+     - none; carries 595 spare cells (plan, Spare cells)
+     - a metal-only change on the base's spare cells: two spare scan flops carry ``slip_q`` and ``block_end``, spare gates compute the patched next states and a spare AO22 select in front of each changed register passes them when the slip term is high, a spare buffer takes the ``slip`` pin; no cell is added, removed, moved or resized (215 spares in release 1.3, runs/20)
 
 In the base revision ``slip`` reaches no cell, so the hub may drive it or tie it low, and a take with ``slip`` high is an ordinary take. In the slip revision, a take with ``slip`` high discards one word and its tail add and serves the next. The hub must then keep the three rules of the interface note (section "Slip revision"):
 
@@ -247,10 +247,28 @@ In the base revision ``slip`` reaches no cell, so the hub may drive it or tie it
 - no take served from block b before edge max(470, 462 + 64b), so the takes that reach the next block move into the frame's pause
 - every stream ending with no slip outstanding
 
-Replaying the ECO
------------------
+Making a metal-only change
+--------------------------
 
-The slip revision is an ECO on the routed base top, and the frozen RTL and scripts stay as they are, so make still rebuilds the base. ``make tile-eco`` applies the patches in eco/ to a copy of the RTL, synthesizes the copy, derives the changed next-state cones of the sequencer's registers from the two netlists and runs the ECO script on ``build/tile/6_final.odb``. The new cells go on free sites next to the sequencer's registers and only they are legalized; the buffer of the ``slip`` input, which no base cell reads, goes to the pin. A new cell whose output slew at placement is over 80% of the kit's limit takes the next stronger cell of its function, and a new or changed register under the hold margin at FF gets hold buffers, timed on the base's extracted parasitics. The new flops take the clock leaf of the nearest sequencer register and join that register's scan chain right after it, so the chain grows by two flops and keeps its inversion. The edit stage then writes the patched database with the touched nets unrouted. A scratch session reads its DEF, routes the touched nets globally, turns every other net into a special net without wires and its wire shapes near the touched nets into routing obstructions, and routes the touched nets in detail. A held net with a shape at a router marker (an M2 wire over a new cell's pin, say), or within 1 um of a marker between routed nets that the router could not clear, joins the nets to route and the session runs again. The new wires are then spliced into the patched database, which is filled, and the router's checker runs on the spliced design over the routed nets' region, where every wire is an ordinary one; a marker with a routed net or a cell in it that is found again on a box of its own frees the held nets in or near it in the same way. At most six scratch sessions run. Held as special wires, as in the first build of release 1.1 (runs/17), the shapes escaped the router's corner-spacing rule, which it does not apply to a special net's shapes, and a new flop's M2 obstruction under a held wire is a pair of fixed shapes that the router does not judge; the spliced top then failed sign-off with 85 routing markers. Every other wire, the clock tree's included, stays as the base has it; the leaf that gains the two flops is a touched net. The sign-off configuration's frozen table holds the ports, pins, pin order, outline, clock tree and placement to the base, names each removed cell (the table is written by the ECO stage and its committed copy is checked against it), and its goal caps the cells added or moved at 300. On the base of release 1.1 the stage added 279 cells, removed 180 and moved none, ran five scratch sessions that routed 545 nets in the last (364 touched and 181 held nets that the markers freed), and the frozen check read 700 nets rerouted, the 180 nets of the removed cells included; the slip revision signed off with setup +16.1 ps at SS and hold +2.3 ps at FF (runs/18). Release 1.0.1's slip revision was made before this change: its ECO routed every signal net again on the base's guides and signed off with setup +19.2 ps at SS and hold +3.4 ps at FF (runs/15).
+From release 1.3 the slip revision is a metal-only change of the base: only metal and via layers differ from the base top, as for a late change once the base masks are made. A later metal-only change on this base is made the same way.
+
+Inputs. The base top's final database, netlist and spare report (``build/tile/6_final.odb``, ``build/tile/6_final.v``, ``build/tile/reports/spares.rpt``), its synthesized netlist and scan chain report, its sign-off run's parasitics (``build/signoff/cdpc_tile/parasitics``), and the change as patches to the RTL and the bench in eco/. The make variables ``ECO_START``, ``ECO_START_NETLIST``, ``ECO_START_SYNTH``, ``ECO_START_SPARES``, ``ECO_START_CHAINS`` and ``ECO_START_SPEF`` name them, so a change can start from another base.
+
+Target. ``make tile-eco`` builds the revision to ``build/tile_eco``; ``make build/signoff/cdpc_tile-eco.status`` signs it off and ``make eco-checks`` runs its own checks. The stages:
+
+- The patches are applied to a copy of rtl/ and tb/, and the copy's top is synthesized as the base's was.
+- ``eco/patch.py`` derives the patch. A register is changed when its next state in the new netlist reads a register that the base lacks. Each changed register gets a two-way select (AO22) at the highest net of the base's buffer tree that feeds only it: the base's next state when the select term is low, the patched function when it is high. The patched functions are mapped by Yosys and ABC onto the spare masters only, with the select term as the care set, and may read any net of the read sequencer or of its ports, so the base's own nets serve wherever they carry a needed function. A SAT proof compares the next state of every register of the patched base with the new netlist's; each counterexample joins the simulation patterns and the patch is derived again, and a patch that is not proved stops the make. No base cell is made dead, since each select keeps the base's next state as its low leg, so nothing is disconnected.
+- ``eco/spare_patch.tcl`` assigns each patch cell to the free spare of its master nearest to the cells that drive its inputs (a select to the pins that it takes over), connects it, and reads each base net from the copy of the net, through its buffers, whose driver is nearest, so that a long net is not routed again for one more load; the search stops at a buffer whose input a select takes over, since past it the net carries the patched value. Every patch net's slew is then judged on placement estimates, and one whose worst load reads over 60% of the kit's 320 ps limit gets spare buffers: one beside its driver for a trunk, and chains of spare buffers, about 50 um apart, out to groups of loads farther than 30 um (the site groups' buffers serve as repeaters along the strip). A spare is free while its output has no net (a flop: while its D pin is on its tie net). A new register is a spare flop, which keeps its clock leaf, scan enable and place in the chain; only its D pin changes. A changed or new register whose D pin falls under the routing stage's hold margin at FF, and under its slack before the patch, gets a spare BUFx2 in front of it, timed on the base's extracted parasitics with placement estimates for the new nets; the stage reports every used spare whose output slew is over 80% of the kit's limit. It stops if any cell was added, removed, moved or resized, or if a scan chain differs from the base's, flop by flop. It writes ``reports/eco.rpt``: the spares used, with their role, the spares left by cluster and master, and the nets to route.
+- The touched nets (each net that gained or lost a pin) lose their wires and are routed in a scratch session with every other wire held, and their wires are spliced into the patched database, as below. The final stage runs without Vt swaps, since a swap changes a cell's master.
+- ``make eco-checks`` runs the four-state simulation in slip mode, flat timing in both modes at SS and FF, the latency and trace scripts, the DRC windows of the used spares, and the patch's proof on a patch with one select's data inputs swapped, which must fail. Scan shift flushes every chain of the patched netlist in the base's order.
+
+The sign-off configuration's frozen table holds ports, pins, pin order, outline, clock tree, placement and ``base_layers`` (the same cells in the same places, fill too: the check's test of a metal-only change) to the base, with no ``except`` entry, so that the counts of cells added, removed, moved and resized are all 0 and a rebuilt base needs no table renewed.
+
+Spares that a later change may use are those that ``reports/eco.rpt`` lists as left: in release 1.3, 380 (278 in the sequencer's cluster, among them AO22x1 46, AO21x1 28, OR2x2 26, XOR2x1 24, AND2x2 22, INVx1 17, 8 BUFx2, 1 BUFx4 and 5 SDFHx1; 98 in the site groups; 4 at the ``slip`` pin, among them 1 SDFHx1; runs/20). Each spare gate's inputs are on a tie cell of its own (``spare_tie_*``, net ``spare_low_*``); a used spare leaves its tie cell with no load, which the change keeps in place with no wire. Each site group of five (INV, NAND2, NOR2, AO22, BUFx2) serves a local fix: an added or inverted term, a two-way select, a hold or slew buffer. A register bit needs one of the spare flops, which lie only at the sequencer and at the ``slip`` pin.
+
+Routing held. The scratch session reads the patched DEF, routes the touched nets globally, turns every other net into a special net without wires and its wire shapes near the touched nets into routing obstructions, and routes the touched nets in detail. A held net with a shape at a router marker, or within 1 um of a marker between routed nets that the router could not clear, joins the nets to route and the session runs again. The new wires are then spliced into the patched database, and the router's checker runs on the spliced design over the routed nets' region, where every wire is an ordinary one; a marker with a routed net or a cell in it that is found again on a box of its own frees the held nets in or near it in the same way. At most six scratch sessions run. Held as special wires, as in the first build of release 1.1 (runs/17), the shapes escaped the router's corner-spacing rule, and the spliced top then failed sign-off with 85 routing markers.
+
+Earlier slip revisions were made differently. Releases 1.1 and 1.2 resynthesized the next-state cones of 57 sequencer registers and placed the new cells on free sites: 279 cells added and 180 removed, 672 nets rerouted by the frozen check in release 1.2, and a sequencer loop of +309.2 ps against +455.2 ps in the base (runs/19). Release 1.0.1's ECO routed every signal net again on the base's guides (runs/15).
 
 Known limits
 ------------

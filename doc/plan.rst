@@ -269,6 +269,8 @@ The margins cover what a stage's estimate loses by the time the routed level is 
 
 The engine's own losses from global route to extraction, on release 1.1's engine, lie inside those margins at 99 of 100 endpoints: 6.0 ps at D pins and 4.4 ps at scan inputs (15.8 and 11.6 ps at most), and 21.2 ps at its SRAM inputs, which the final stage's swaps mend as at the top (runs/19). At the top, a scan flop's QN to the next flop's SI lost at most 12.1 ps from global route to extraction (7.4 ps in 99 of 100 hops), a flop to a D pin 16.1 ps (10.6 ps) and a flop to a buffer macro's input 20.8 ps (17.5 ps); from the tree's estimate the losses were 5 to 10 ps larger. A hop from one scan flop to the next on the same clock leaf, with about 30 ps of clock-to-QN against an SI hold of 5 to 15 ps, needs no buffer, and every scan hop short of hold ran between two leaves. Scan inputs are therefore held out of the first hold pass by a hold false path that exists only in the flow's session, and repaired to their own margin in a second pass; the sign-off constraints have no such exception. The routing stage repairs hold on incremental global routes of the nets that the new buffers change, since a fresh global route moved the top's worst setup path by up to 36 ps, and where setup falls under its margin it repairs setup and then hold again, up to three rounds. The final stage mends the few hold or slew misses left after extraction by Vt swaps, which change no wire.
 
+The routing stage's slew repair comes before legalization and the fresh global route, whose estimate can read higher. From release 1.3 the top repairs slew once more on that last route, before hold, to a margin of 40%: in release 1.3's first build a multiplier input net of 22 loads, 64 um from its BUFx5 driver on M2 to M4, read 227 ps at its far pins there and 375 ps once extracted, 1.65 times, and failed sign-off's 320 ps; 40% covers that ratio (1 - 1/1.65 = 39.4%). The engine keeps its flow, so its final DEF is unchanged.
+
 The top's first release carried 3,943 hold buffers at a single margin of 25 ps, four of five on scan hops; repaired this way, the builds of runs/17 and of release 1.1 (runs/18) inserted 1,141 (921 at the tree stage, 178 at the routing stage, 42 at the port step), 799 of them left in the final database.
 
 Engine port budgets
@@ -283,7 +285,103 @@ Engine. The core is square and sized from the synthesized cell area at 52% utili
 
 Top. The four engines stand in a row along the north edge in the order X0, X1, Y0, Y1, with channels of 10.8 um, over a strip 50 um high. The core is therefore 4 x 122.69 + 3 x 10.8 = 523.2 um wide and 122.85 + 50 = 172.9 um high, 523.37 x 173.07 um on the site grid, and the die is 525.53 x 175.23 um (92,088 um2, aspect 3.0) with the same margin. The specification bounds the die at 92,100 um2 and the aspect at 2.7 to 3.3. The strip holds the buffer macros (33.6 um high) against the south edge with the gain logic above them, and the channels stay under the 12 um that the floorplan allows between engines. The long side faces south toward the hub. The south strip holds the top logic. The read sequencer sits at the middle of the south edge beside ``take`` and ``slip``. The four X buffers are placed west of it and the four Y buffers east of it, against the south edge, in pairs facing each other across a shared pin channel, so four channels serve eight macros. The gain multipliers sit beside the buffer banks where the strip's full height is free, and only round, clip and the port registers sit at the pin field. The sample pins are interleaved X and Y bit by bit in the hub's order in the middle of the south edge, and symbol pins flank them. The ring enters at the west edge and leaves at the east edge. Each engine's scan ports sit on the south edge right below the engine's own scan pins, and the top's chains, scan enable and test mode spread along the strip, clear of the pin field. Engine data pass through a register stage near each engine's pins before the long run to the buffers. The top routes signals to M7, and over the engines on M6 and M7.
 
-The base revision carries no spare cells. The slip revision's ECO places its new gates and flops on free sites of the rows next to the sequencer's registers, which the strip's low utilization leaves open (19% at the top, runs/10), and legalizes only the new cells. Its flops hang on the clock leaf nets of the sequencer's own registers and join the sequencer's scan chain. The one exception is the buffer of the ``slip`` input, which no base cell reads: it is placed at the pin, as the base's port buffers are, so that the port meets a buffer before the logic.
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base top carries spare cells, so that a change after the base masks are made touches only metal and via layers. The kit has no gate-array ECO cells, so the spares are ordinary cells: gates, buffers and SDFHx1 scan flops. A stage between placement and scan stitching (``flow/spares.tcl``) places them on free sites by query, with no hand coordinates, and gives each spare gate a TIELO cell of its own beside it that holds all its inputs low; its output stays open. The spares and their tie cells are fixed and kept from repair (dont_touch), except the flops: the tree builder stops at a dont_touch sink, and the flops must be sinks of the base's clock tree. Each spare flop takes the clock net of the sequencer's ``take_q`` register and the scan enable before the tree is built, so the tree builder gives it a leaf next to it, and the stitch stage puts it on the chains by location with the other flops. A later change therefore changes no clock net and no chain order, only a flop's D pin.
+
+The mix follows from two needs:
+
+- The slip change. The patch generator (``eco/patch.py``, see the integration notes' section on metal-only changes) maps the slip change onto candidate masters: the RVT inverter, two-input gates, AND3, AND4, OR3, NOR3, the AO21, AO22, AOI21, OA21 and OAI21 complex gates, XOR2 and XNOR2. On a trial base built with the mix below, the proved patch needed 199 gates and two flops, and a BUFx2 for the ``slip`` port. The sequencer's cluster holds twice that of every master, so that a second change of the same size, or a patch that the mapping lays out differently, still fits.
+- Common late fixes: an added or inverted term (INV, NAND2, NOR2, AND2, OR2), a two-way select (AO22, the select form that the patch uses), a register bit (SDFHx1), a hold or slew buffer (BUFx2, BUFx4).
+
+.. list-table:: Spare mix of the sequencer's cluster, against the slip patch's need (trial base, and release 1.3's base, runs/20)
+   :header-rows: 1
+
+   * - Master (RVT)
+     - Need, trial base
+     - Need, release 1.3
+     - Spares
+   * - AO22x1
+     - 38
+     - 38
+     - 80
+   * - AO21x1
+     - 22
+     - 20
+     - 48
+   * - XOR2x1
+     - 20
+     - 20
+     - 44
+   * - AND2x2
+     - 16
+     - 15
+     - 36
+   * - OR2x2
+     - 15
+     - 8
+     - 34
+   * - OA21x2
+     - 13
+     - 18
+     - 30
+   * - INVx1
+     - 12
+     - 11
+     - 28
+   * - OAI21x1
+     - 11
+     - 14
+     - 26
+   * - NAND2x1
+     - 10
+     - 11
+     - 24
+   * - XNOR2x1
+     - 9
+     - 13
+     - 22
+   * - AND3x1
+     - 7
+     - 6
+     - 18
+   * - NOR2x1
+     - 7
+     - 9
+     - 18
+   * - AND4x1
+     - 5
+     - 3
+     - 14
+   * - AOI21x1
+     - 5
+     - 7
+     - 14
+   * - OR3x1
+     - 5
+     - 6
+     - 14
+   * - NOR3x1
+     - 4
+     - 4
+     - 12
+   * - BUFx2, BUFx4
+     - port buffer and 2 hold buffers
+     - port buffer and 3 hold buffers
+     - 10, 4
+   * - SDFHx1
+     - 2
+     - 2
+     - 6
+
+The patch reuses base nets wherever they carry a needed function, so its mapping follows the base's netlist: on release 1.3's base, rebuilt with the mix and a slew repair on the last global route, it needs 203 gates, and three masters fall short of twice the need (OA21x2 30 for 18, XNOR2x1 22 for 13, OAI21x1 26 for 14). The cluster still holds every master of the patch with at least 8 to spare, and the site groups add 21 each of INVx1, NAND2x1, NOR2x1, AO22x1 and BUFx2 farther out.
+
+The ``slip`` pin gets a cluster of its own (BUFx2, AND2x2, INVx1 and SDFHx1, two each): the port buffer and port register that a change reading a new pin needs, and a gate each way. Sites along the rest of the strip get groups of five (INVx1, NAND2x1, NOR2x1, AO22x1, BUFx2) for changes not yet known: at a pitch of 60 um along the strip, at a quarter and at three quarters of its height, and one group at the mouth of each channel between engines, where the engines' ports meet the top's wires. At that pitch and those heights, a group lies within about 33 um of every point of the strip outside the macros, which keeps a local fix's wires within the length that the cluster's derivation below allows. The site groups carry no flop: a first trial with one flop in each group spread the top's clock arrivals from 33 to 86 ps, since each scattered flop drew a leaf of its own.
+
+Vt and drive. A metal-only change cannot swap a Vt or resize, so the spares' Vt and drive are chosen from the slack that they will meet. The sequencer's loop has +455.2 ps at SS in release 1.2's base (runs/19), and the ``slip`` port has the 400 ps budget of ``take``. By the kit's Liberty, RVT gates of the smallest drive (x1, or x2 where the kit has no x1) take 50 to 75 ps at SS with 3 to 6 fF of load and a 40 ps input edge. A select in front of a register adds one AO22 stage, about 60 ps, to the base's path, and the patched function starts from registers with the whole cycle, so five levels and their wires fit with several hundred ps left; LVT would buy speed that no path needs, at a higher leakage. Flops are SDFHx1, the scan twin that the flow uses.
+
+Distance. An x1 spare drives its wire alone. AO22x1 in RVT at SS rises at about 14 ps per fF of load; with 80% of the kit's 320 ps slew limit kept, as the ECO stage reports, it drives about 18 fF, about 90 um of wire at the platform's 0.173 fF/um once two pins are counted. A patch net runs from a base driver to a spare and from a spare to a register, so a spare should lie within about half of that, 45 um, of the cells it joins. The stage fills the free sites nearest to the median of the sequencer's 384 cells, mixing the masters evenly so that every part of the cluster offers each kind; the cluster's 482 spares lie within 7.3 um of that point (release 1.3, runs/20). The sequencer's read-address registers sit beside the buffer banks they address, from 164 to 403 um along the strip, so a patch net to them is longer than that: the ECO stage judges every patch net's slew and puts spare buffers on those that need them, taking the site groups' buffers as repeaters along the strip (integration notes, Making a metal-only change).
 
 Power
 -----

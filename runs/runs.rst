@@ -391,3 +391,14 @@ Slack is at SS with 5% OCV and 30 ps setup uncertainty, hold at FF with 8 ps; be
      - 0 router violations, DRC pass; slip ECO 672 nets rerouted (first build)
      - 7,720.8 (engine), 4,694.1 (top)
      - 19-release-1.2.rst
+   * - release 1.3
+     - f3f1c03 (make started at f2a5d45 from an empty folder; trial builds at 2b1d5cc, 456bd9b and 19757ba)
+     - all three
+     - 595 spare cells in the base, slew repair on the top's last route; slip revision as a metal-only ECO on the spares; full sign-off with --record
+     - +20.4 (engine), +28.8 (top)
+     - 0
+     - +6.5 (engine), +0.9 (top)
+     - 0
+     - 0 router violations, DRC pass; slip ECO 215 spares used, 0 cells added, removed, moved or resized
+     - 7,720.8 (engine), 4,814.0 (top)
+     - 20-release-1.3.rst

@@ -20,36 +20,36 @@ cdpc_tile,bench_busy_from_ns,36858
 cdpc_tile,bench_busy_to_ns,39890
 cdpc_tile,bench_symbol_to_sample_cycles,482
 cdpc_tile,bench_symbols_per_kcycle,875
-cdpc_tile,cell_area_um2,4694.1
+cdpc_tile,cell_area_um2,4814.02
 cdpc_tile,core_area_um2,90579.3
 cdpc_tile,die_area_um2,92088.3
 cdpc_tile,die_aspect,2.99908
 cdpc_tile,excepted_endpoints,1186
 cdpc_tile,exceptions,7
-cdpc_tile,hold_slack_ns,0.000236
+cdpc_tile,hold_slack_ns,0.000886
 cdpc_tile,max_delays_ns,11
 cdpc_tile,period_ns,1
-cdpc_tile,power_mw,314.393
-cdpc_tile,setup_slack_ns,0.021141
+cdpc_tile,power_mw,314.414
+cdpc_tile,setup_slack_ns,0.028767
 cdpc_tile,synth_cells,32416
-cdpc_tile,timed_endpoints,13538
-cdpc_tile,wire_length_um,266209
+cdpc_tile,timed_endpoints,13554
+cdpc_tile,wire_length_um,266922
 cdpc_tile-eco,bench_busy_from_ns,36858
 cdpc_tile-eco,bench_busy_to_ns,39890
 cdpc_tile-eco,bench_symbol_to_sample_cycles,482
 cdpc_tile-eco,bench_symbols_per_kcycle,875
-cdpc_tile-eco,cell_area_um2,4705.53
+cdpc_tile-eco,cell_area_um2,4814.02
 cdpc_tile-eco,core_area_um2,90579.3
 cdpc_tile-eco,die_area_um2,92088.3
 cdpc_tile-eco,die_aspect,2.99908
-cdpc_tile-eco,eco_cells,279
+cdpc_tile-eco,eco_cells,0
 cdpc_tile-eco,excepted_endpoints,1190
 cdpc_tile-eco,exceptions,7
-cdpc_tile-eco,hold_slack_ns,0.0002
+cdpc_tile-eco,hold_slack_ns,0.001263
 cdpc_tile-eco,max_delays_ns,11
 cdpc_tile-eco,period_ns,1
-cdpc_tile-eco,power_mw,314.42
-cdpc_tile-eco,setup_slack_ns,0.022225
-cdpc_tile-eco,synth_cells,32481
-cdpc_tile-eco,timed_endpoints,13546
-cdpc_tile-eco,wire_length_um,270468
+cdpc_tile-eco,power_mw,314.43
+cdpc_tile-eco,setup_slack_ns,0.025224
+cdpc_tile-eco,synth_cells,32486
+cdpc_tile-eco,timed_endpoints,13558
+cdpc_tile-eco,wire_length_um,269243

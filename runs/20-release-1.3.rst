@@ -181,7 +181,7 @@ The routing stage ran three scratch sessions (355, 460 and 478 nets; 1, 7 and 0 
 Project checks
 --------------
 
-``make checks`` passed on the base: scan shift of every chain, spare flops among them, with the broken-chain case failing; four-state with its no-reset case failing; flat timing (func: setup +20.4 ps at SS, hold +0.9 ps at FF) with its failing case; latency, trace, SLVT share (top 0.65%), pin order and power with their failing cases. ``make eco-checks`` passed scan shift of every chain in the base's order, four-state with one slip, flat timing, latency, the trace match with slip low and the SLVT share, and then stopped at ``scripts/drc_windows.py``: ``27 cells not placed in the DEF, the first seq`` — the script reads the lines of eco.rpt's ``left`` section as cells (it knew only ``added`` and ``used``). That is a fault of the project's script, not a DRC finding; the command's own ``drc`` passed. The patch proof's failing case and ``make handoff`` after it did not run in the release build.
+``make checks`` passed on the base: scan shift of every chain, spare flops among them, with the broken-chain case failing; four-state with its no-reset case failing; flat timing (func: setup +20.4 ps at SS, hold +0.9 ps at FF) with its failing case; latency, trace, SLVT share (top 0.65%), pin order and power with their failing cases. ``make eco-checks`` passed scan shift of every chain in the base's order, four-state with one slip, flat timing, latency, the trace match with slip low and the SLVT share, and then stopped at ``scripts/drc_windows.py``: ``27 cells not placed in the DEF, the first seq`` — the script reads the lines of eco.rpt's ``left`` section as cells (it knew only ``added`` and ``used``). That is a fault of the project's script, not a DRC finding; the command's own ``drc`` passed. The patch proof's failing case and ``make handoff`` after it did not run in the release build. After the build, the script's header match was mended to take a section without a count; run by hand on the release build it found every used spare in a window that the deck checked (see the commit after this record); the make was not run again.
 
 Misses and open items
 ---------------------

@@ -43,7 +43,8 @@ names = []
 with open(args.cells) as report:
     section = None
     for line in report:
-        match = re.match(r"^(\w+) (\d+)$", line.strip())
+        # A section header is an unindented word, with a count or alone ('left' has none).
+        match = re.match(r"^(\w+)( \d+)?$", line.strip())
         if match and not line.startswith(" "):
             section = match.group(1)
             continue

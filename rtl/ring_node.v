@@ -18,10 +18,13 @@ module ring_node (
 
   localparam [15:0] RING_STATUS_ADDR = 16'h8000;
 
-  // A request fails when no acknowledge arrives within this many ring cycles. That only
-  // happens after a core reset too short to show on core_ready, because the bridge then
-  // waits for req to fall. A swap of 130 core cycles is acknowledged within 19 cycles,
-  // and a failed response still ends 38 cycles after the request's last byte.
+  // Once req is raised, the bridge alone decides whether the request is executed: the node
+  // waits for the acknowledge and reads no core_ready. A core reset makes the bridge wait for
+  // req to fall before it takes a request again, so a request that meets a core reset after
+  // it was raised gets no acknowledge, unless the bridge executed it first, and fails when
+  // none arrives within this many ring cycles. A swap of 130 core cycles is acknowledged
+  // within 19 cycles, and a failed response still ends 38 cycles after the request's last
+  // byte. Before req is raised, core_ready low fails the request at once.
   localparam [4:0] ACK_TIMEOUT = 5'd26;
 
   localparam [2:0] IDLE    = 3'd0;
@@ -208,7 +211,7 @@ module ring_node (
         end else if (op_read) begin
           frame_data <= ack_rdata;
         end
-      end else if (~core_ready | (step_count == ACK_TIMEOUT)) begin
+      end else if (step_count == ACK_TIMEOUT) begin
         frame_data <= 32'd0;
       end
     end
@@ -243,15 +246,13 @@ module ring_node (
           end
         end
 
-        // The acknowledge is checked first, so a request acknowledged just before a
-        // core reset still reports its result.
         REQUEST: begin
           step_count <= step_count + 5'd1;
           if (ack) begin
             request <= 1'b0;
             response_error <= ack_err;
             state <= RELEASE;
-          end else if (~core_ready | (step_count == ACK_TIMEOUT)) begin
+          end else if (step_count == ACK_TIMEOUT) begin
             request <= 1'b0;
             response_error <= 1'b1;
             state <= RELEASE;

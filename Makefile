@@ -512,9 +512,14 @@ handoff_set = $(1)/6_final.odb $(1)/6_final.gds $(1)/views/$(2).lef $(1)/views/$
 HANDOFF_SETS = $(call handoff_set,$(ENGINE),cdpc_engine) $(call handoff_set,$(TILE),cdpc_tile) \
 	$(call handoff_set,$(ECO),cdpc_tile)
 
-handoff: $(HANDOFF_SETS)
-	@for lib in $(filter %.lib,$^); do test -s $${lib%.lib}.spef || { echo "handoff: no $${lib%.lib}.spef"; exit 1; }; done
-	@echo "handoff: $(words $^) files and $(words $(filter %.lib,$^)) SPEF files in place for cdpc_engine, cdpc_tile and cdpc_tile-eco"
+# Every port delay of a mode SDC must name its reference pin, since the budgets count from the mean
+# clock arrival at the port registers. A copy with two delays written from the clock pin must fail.
+handoff: $(HANDOFF_SETS) scripts/sdc_reference.py tests/cases/mode_sdc_no_reference.sdc
+	@for lib in $(filter %.lib,$(HANDOFF_SETS)); do test -s $${lib%.lib}.spef || { echo "handoff: no $${lib%.lib}.spef"; exit 1; }; done
+	python3 scripts/sdc_reference.py $(filter %.sdc,$(HANDOFF_SETS))
+	! python3 scripts/sdc_reference.py tests/cases/mode_sdc_no_reference.sdc > $(BUILD)/sdc_reference_bad.log
+	grep -q "^FAIL .*: 2 port delays of 3 commands have no reference pin (take smp_x0\[0\])" $(BUILD)/sdc_reference_bad.log
+	@echo "handoff: $(words $(HANDOFF_SETS)) files and $(words $(filter %.lib,$(HANDOFF_SETS))) SPEF files in place for cdpc_engine, cdpc_tile and cdpc_tile-eco, mode SDCs referenced"
 
 # POWER BY CORNER
 # The engine's power by group (clock network, registers, combinational, macros) and kind, its

@@ -73,7 +73,7 @@ Resets
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and asynchronous to assert. Each is released through a two-stage synchronizer (reset_sync) in its own domain, so the third rising edge after the pin rises is the first at which the ports sample. Flops behind the synchronizers take the reset synchronously, because no ASAP7 scan flop has an asynchronous reset, so the clock must run while a reset is applied. Inside the tile each reset pin is bounded to one core period and has no hold check.
 
-At power-up we apply both resets with both clocks running. The testbench holds them for 24 core cycles, releases ``ring_rst_n`` and then ``rst_n``. Either order is allowed, because each reset alone is specified in the interface note. After the core reset the ring controller loads a coefficient table into the shadow, swaps it in through ``TABLE`` and writes the gains where they differ from unity. The hub starts a stream only after 512 idle cycles counted from the end of the core reset.
+At power-up we apply both resets with both clocks running. The testbench holds them for 24 core cycles, releases ``ring_rst_n`` and then ``rst_n``. Either order is allowed, because each reset alone is specified in the interface note. After the core reset the ring controller loads a coefficient table into the shadow, swaps it in through ``TABLE`` and writes the gains where they differ from unity. The hub starts a stream only after 512 idle cycles counted from the end of the core reset: the first symbol sampled at edge F + 512 or later, with none at edges F to F + 511, opens it, where F is the first edge at which the ports sample (the third after ``rst_n`` rises).
 
 - A core reset alone returns configuration to unity gains and table 0 and sets ``core_reset`` in ``STATUS``. Coefficient memories keep their contents.
 - A ring reset alone leaves configuration and traffic untouched.

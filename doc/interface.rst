@@ -145,7 +145,7 @@ The hub must deliver symbol k = 56f + i (frame f, index i) by edge 64f + i + 7 a
    * - a symbol is still in the FIFO when the stream closes
      - the symbol is discarded and sticky ``rate_breach`` is set
 
-A new stream is accepted only after 512 consecutive idle cycles (``sym_valid`` low) that follow the close of the previous stream or the end of a core reset: after a close at edge c, the first symbol sampled at edge c + 513 or later, with none at edges c + 1 to c + 512, opens the next stream. A dropped symbol restarts the count. The gap makes every engine and output buffer drain before the grid starts again, so every stream has the same latency.
+A new stream is accepted only after 512 consecutive idle cycles (``sym_valid`` low) that follow the close of the previous stream or the end of a core reset: after a close at edge c, the first symbol sampled at edge c + 513 or later, with none at edges c + 1 to c + 512, opens the next stream. After a core reset, the first symbol sampled at edge F + 512 or later, with none at edges F to F + 511, opens the stream, where F is the first edge at which the ports sample (the third after ``rst_n`` rises). A dropped symbol restarts the count. The gap makes every engine and output buffer drain before the grid starts again, so every stream has the same latency.
 
 The hub cannot see the close, so it counts from its own last symbol. A stream closes at most 599 cycles after the edge of its last symbol, so the hub must restart a subcarrier no earlier than 1,112 cycles after the last symbol of its previous stream (599 + 513). We recommend 1,152 cycles (18 frames). A restart that comes while the old stream is still open, 513 or more cycles after its last symbol, is dropped by the rule in the table above rather than drawn on the old grid, and the hub must then wait the full count again.
 
@@ -179,14 +179,14 @@ The reader starts at word 0 of block 0. From edge E on, each take advances it by
      - Result
    * - a take at edge t >= 470 reads block b and the last sample of block b was written at edge t - 1 or earlier
      - normal word
-   * - a take at edge t >= 470 reads block b, and block b is not yet complete (t <= 461 + 64b) or is never written (b >= N)
+   * - a take at edge t >= 470 reads block b, and block b is not yet complete (t <= 461 + 64b) or is never written (b >= N, up to block N + 128; takes of later blocks give data and flags that are not specified)
      - the word is zero and sticky ``out_underrun`` is set; the buffers are not read; the reader still moves on by one word
    * - a take at edge t reads block b and the writer's first write of block b + 4 was at edge t - 1 or earlier, or of block b + 3 for a word w < 8
      - the data are not specified and sticky ``out_overrun`` is set; the buffers are not read
    * - a take at edge t reads block b, and its reads (at edge t + 2) meet one of the first three writes of block b + 4, or of block b + 3 for a word w < 8
      - not flagged; the data are not specified
    * - a take sampled at edge t = 0 or 1 of a stream
-     - sets no flag and does not advance the reader, which starts at word 0 of block 0; ``smp_*`` show a zero word at edge t + 8 when the hub took the previous stream (if any) to its end, as the take rules above require, and otherwise data that are not specified (the buffers still hold the previous stream's last blocks)
+     - sets no flag and does not advance the reader, which starts at word 0 of block 0; ``smp_*`` show a zero word at edge t + 8 when the hub took the previous stream to its end, as the take rules above require, or past its end up to block N + 128 of that stream, and when there is no previous stream (the first stream after a core reset); otherwise the data are not specified (the buffers still hold the previous stream's last blocks)
    * - a take sampled at edges 2 to 469 of a stream, even when block 0 is already complete
      - the word is zero and sticky ``out_underrun`` is set; the buffers are not read and the reader does not advance
    * - a take after a core reset, before any stream has opened
@@ -276,9 +276,9 @@ A node handles each frame as follows.
    * - fewer than 8 bytes
      - sticky ring ``frame_error`` is set; a frame for this tile is discarded, one passing through leaves cut at the same byte, with its hop count already decremented; a frame cut after byte 0 is forwarded unchanged
    * - any frame that starts after the last byte of a request for this node and before the last byte of its response has left
-     - discarded without a response; sticky ring ``busy_drop`` is set (and ``frame_error`` too if it is also cut short)
+     - discarded without a response; sticky ring ``busy_drop`` is set (and ``frame_error`` too if it is also cut short). A frame whose first byte is sampled at or after the ring edge at which that last byte appears on ``ring_out_data`` is handled normally
 
-A forwarded byte sampled at ring edge e leaves on ``ring_out_data`` at ring edge e + 3. A response leaves within 40 ring cycles of the request's last byte. The controller keeps at least 32 ring cycles between the first bytes of two frames, and sends nothing after a ``TABLE`` swap until its response has come back, so a node never drops a frame in normal use. A request that gets no response was not executed, unless a ring reset intervened (see resets), and the controller repeats it. Before it repeats a ``TABLE`` swap after a ring reset, the controller reads ``TABLE``, because the swap may have taken effect. Byte 1 bits 5 to 2 are ignored. An operation code of 2 or 3, a write to a read-only register, an unmapped address, or a request that needs the core domain while it is in reset, fails.
+A forwarded byte sampled at ring edge e leaves on ``ring_out_data`` at ring edge e + 3. The last byte of the response leaves within 40 ring cycles of the request's last byte. The controller keeps at least 32 ring cycles between the first bytes of two frames, and sends nothing after a ``TABLE`` swap until its response has come back, so a node never drops a frame in normal use. A request that gets no response was not executed, unless a ring reset intervened (see resets), and the controller repeats it. Before it repeats a ``TABLE`` swap after a ring reset, the controller reads ``TABLE``, because the swap may have taken effect. Byte 1 bits 5 to 2 are ignored. An operation code of 2 or 3, a write to a read-only register, an unmapped address, or a request that needs the core domain while it is in reset, fails.
 
 Registers
 ---------
@@ -339,7 +339,9 @@ Registers below 0x8000 live in the core domain and are reached through a request
      - 0
      - bit 0 ``frame_error``, bit 1 ``busy_drop``
 
-Coefficient memories are not initialised by reset. Tables must be loaded into the shadow and swapped in before the first stream that uses them. After a swap the old active table becomes the shadow table with its contents unchanged. A gain write takes effect within 10 cycles of the handshake; a word in flight may use either value.
+Bits not listed read 0, and writes to them are ignored.
+
+Coefficient memories are not initialised by reset. Tables must be loaded into the shadow and swapped in before the first stream that uses them. After a swap the old active table becomes the shadow table with its contents unchanged. A gain write applies to every take sampled after the first byte of its response has left, and to no take sampled before the request's last byte. A take sampled in between may use either value.
 
 Where requests meet
 -------------------
@@ -393,11 +395,16 @@ Both resets are asynchronous to assert and are released through a two-stage sync
 
 The synchronizer releases the domain at the second rising edge of its clock after the reset pin rises, so the third edge is the first at which the ports sample. A ring request is executed after its last byte, at least 8 ring cycles after its first. A core reset released before the first byte of a frame is therefore always over when that frame reaches the core domain.
 
-A core reset shorter than a ring period may not be seen by the ring node. A request that gets no acknowledge from the core domain within 26 ring cycles therefore fails, so the handshake can never hang. Failed requests return data 0 in an error response.
+The ring node sees the core reset through a two-stage synchronizer on ``ring_clk``, so it may see a short reset late or not at all. It looks once, at the second ring edge after the one that samples the request's last byte, and if it sees the core domain in reset then, the request fails at once. Otherwise the node raises the request line, and from then on only the bridge decides. After a core reset the bridge takes a request only once it has seen the request line low, so a request raised before or during the reset is never taken. A request that gets no acknowledge within 26 ring cycles fails, so the handshake can never hang. Failed requests return data 0 in an error response.
+
+A core reset that falls between a request's first byte and its response gives one of two responses:
+
+- An error response means that the request was not executed after the reset. Every register reads its reset value unless a later request writes it, and ``core_reset`` in ``STATUS`` is set. A ``TABLE`` swap under way is not replayed. A ``COEF`` write that fails at a core reset may have been written, because coefficient memories keep their contents.
+- A success response means that the request was executed. If the bridge executed it before the reset, the reset then returned the registers to their reset values and set ``core_reset``. If the bridge executed it after the reset, its write stands, so a ``STATUS`` write that clears ``core_reset`` can hide this reset, as it hides one that ends before the request's first byte.
 
 Recovery differs between the two resets:
 
-- After a core reset, a request still waiting for its acknowledge when the reset is applied fails with an error response. The bridge serves a request only after it has seen the request line low, so the failed request is never taken again. A ``TABLE`` swap under way is not replayed, and ``TABLE`` reads 0 like every register back at its reset value. The controller sends the request again once the core domain answers, and ``core_reset`` in ``STATUS`` shows that the configuration must be loaded again.
+- After a core reset, the controller sends a failed request again once the core domain answers, and ``core_reset`` in ``STATUS`` shows that the configuration must be loaded again.
 - After a ring reset, a request abandoned in the core domain is completed there but not acknowledged. The node sends its next request only once the acknowledge line is low, and the bridge executes that request after the abandoned one has finished, so its response follows its own completion (a ``GAIN_X`` write sent while a swap still waits for the engines is done and answered after the swap).
 
 Engine ports

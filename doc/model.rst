@@ -47,7 +47,7 @@ The model takes these readings where the interface note leaves a choice:
 - Inside an open stream, a symbol sampled 513 or more edges after the previous sampled symbol (drawn or dropped) is a restart. It is dropped with ``rate_breach``, and so is every later symbol up to the close, so the stream keeps its grid and closes where it would have without them. The idle count for the next stream still starts at the close.
 - The latest close is 599 edges after the stream's last symbol. That symbol is sampled at edge 64F - 15 and finds 15 symbols in the FIFO, so after the draw at its write edge 14 are ahead of it and it is drawn at point 0 of frame F. A symbol sampled at 64F - 16 with 15 ahead is still drawn in frame F - 1. A restart 1,112 edges after the last symbol therefore always opens a stream.
 
-The model's reader (``read_takes``) gives what each take of a stream does, by its edge counted from the stream's edge 0. A take at edge 0 or 1 is ignored. A take before the stream opens (after a core reset) or at edges 2 to 469 gives a zero word, sets ``out_underrun`` and leaves the reader at word 0. From edge 470 every take reads the next word, and a take whose block is not yet complete gives a zero word with ``out_underrun`` and still uses up its word. The model has no rule for a take after a stream's close and before the next stream opens, which the interface note leaves open, and the bench makes none.
+The model's reader (``read_takes``) gives what each take of a stream does, by its edge counted from the stream's edge 0. A take at edge 0 or 1 is ignored. A take before the stream opens (after a core reset) or at edges 2 to 469 gives a zero word, sets ``out_underrun`` and leaves the reader at word 0. From edge 470 every take reads the next word, and a take whose block is not yet complete gives a zero word with ``out_underrun`` and still uses up its word. Takes of blocks past the stream's last follow the take events row for blocks that are never written, in the interface note's Sample output section, and the bench makes none.
 
 Slip
 ----

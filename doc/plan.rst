@@ -219,7 +219,7 @@ The clocks are asynchronous. Setup uncertainty is 30 ps and hold uncertainty 8 p
 
 ``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through a two-stage synchronizer (reset_sync) in their own domain. Flops behind them use the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. In test mode the synchronizers pass the reset pin straight through.
 
-Configuration lives only in the core domain. The ring node holds the ring protocol state and reaches configuration through a four-phase request and acknowledge handshake whose address, data and operation are held stable while the request is high. Request and acknowledge each cross through a sync_2ff. The core's reset state, synchronized into the ring domain, tells the ring node whether the core can take a request. After a core reset the bridge waits for the request to go low before it serves a new one, and after a ring reset the node waits for the acknowledge to go low, so neither side replays a request that the other side lost.
+Configuration lives only in the core domain. The ring node holds the ring protocol state and reaches configuration through a four-phase request and acknowledge handshake whose address, data and operation are held stable while the request is high. Request and acknowledge each cross through a sync_2ff. The core's reset state, synchronized into the ring domain, tells the ring node whether to raise a request at all. Once the request is raised, only the bridge decides whether it is executed, and the node waits for the acknowledge or its timeout. The node's view of a core reset comes two ring edges late or not at all, so a node that also failed a raised request on that view could fail one that the bridge, already out of reset, had taken. After a core reset the bridge waits for the request to go low before it serves a new one, and after a ring reset the node waits for the acknowledge to go low, so neither side replays a request that the other side lost.
 
 A table swap is sent to all four engines. Each switches at its next weighting boundary, so every block is weighted by one table, and the bridge acknowledges the swap only once all four report the new table on ``cfg_bank``. An engine with no block in flight gates its data path clock through clock_gate (ICGx1). Its configuration port, coefficient tables and reset logic stay on the ungated clock, so table writes and swaps are taken while the engine is idle.
 

@@ -6,7 +6,7 @@ The reference model computes what the tile shows at its ports, bit for bit, from
 Coefficient generator
 ---------------------
 
-The target spectrum is the RRC response at two samples per symbol times the inverse fiber phase exp(+j pi lambda^2 D L f^2 / c), times the 8-sample delay exp(-j 2 pi 8 m / 128). Frequencies are signed, so bin m stands for (m - 128) when m is 64 or more. We take the impulse response on a 4096-point grid at the same sample rate, so that the RRC tails do not fold back into the kept taps, and keep taps 0 to 16.
+The target spectrum is the RRC response at two samples per symbol times the inverse of the fiber exp(+j pi lambda^2 D L f^2 / c), which is exp(-j pi lambda^2 D L f^2 / c), times the 8-sample delay exp(-j 2 pi 8 m / 128). Frequencies are signed, so bin m stands for (m - 128) when m is 64 or more. We take the impulse response on a 4096-point grid at the same sample rate, so that the RRC tails do not fold back into the kept taps, and keep taps 0 to 16.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +21,8 @@ The target spectrum is the RRC response at two samples per symbol times the inve
      - 1550 nm
    * - accumulated dispersion D L
      - 100,000 ps/nm
+   * - fiber sign
+     - +1, the fiber exp(+j pi lambda^2 D L f^2 / c)
    * - delay
      - 8 samples
    * - taps kept
@@ -32,9 +34,11 @@ The target spectrum is the RRC response at two samples per symbol times the inve
 
 We keep the taps unweighted, because plain truncation is the least-squares best 17-tap fit to the target and the window already holds 99.964% of the response energy, so a taper would only add in-band error. At 100,000 ps/nm the fiber phase reaches 0.75 rad at the band edge and spreads the pulse by about 1.5 samples. The window holds at least 99% of the energy up to about 800,000 ps/nm, so the figure is far from the tile's limit.
 
-The table peak is set one LSB below 1.0, so rounding both rails can never lift a bin above 1.0. The largest quantized magnitude is 16383.49 and the largest rail 16377. Without the delay the same window, centred on the pulse, holds h[-8] to h[8], and its pre-cursor wraps into samples 120 to 127 of the block. ``coefgen.py --delay 0`` makes that table for the negative test below.
+The table peak is set one LSB below 1.0, so rounding both rails can never lift a bin above 1.0. The largest quantized magnitude is 16383.49 and the largest rail 16377, as the ``coefficient_table`` line of ``python3 model/test_model.py`` prints them with the 99.964% window energy (``python3 model/coefgen.py --energy`` prints the energy alone). Without the delay the same window, centred on the pulse, holds h[-8] to h[8], and its pre-cursor wraps into samples 120 to 127 of the block. ``coefgen.py --delay 0`` makes that table for the negative test below.
 
-With unit gain and uniformly random 6-bit symbols on both rails, the output peaks at 1545 with an r.m.s. of 551 per rail over 60 frames. The worst pattern of corner symbols for this table drives one rail to -1942, so at unit gain the table never reaches the clip.
+The table followed by the fiber exp(+j pi lambda^2 D L f^2 / c) on the 4096-point grid returns the RRC pulse with 0.037% of its energy as error, nearly all of it the energy outside the window. ``coefgen.py --fiber-sign -1`` makes the table for a fiber of the opposite sign, exp(-j pi lambda^2 D L f^2 / c). Through exp(+j pi lambda^2 D L f^2 / c) that table leaves 19.6% of the pulse energy as error, but it is a legal table like any other, and the testbench vectors use it.
+
+With unit gain and uniformly random 6-bit symbols on both rails, the output peaks at 1595 with an r.m.s. of 593 per rail over 60 frames. The worst pattern of corner symbols drives an odd sample's rail to about -2055, so at unit gain this table clips by about 7 LSB. An odd sample sums eight symbols, and the worst pattern is (I, Q) = (31, 31) (-32, -32) (31, 31) (-32, -32) (-32, -32) (31, 31) (-32, -32) (31, 31) in both polarizations, which gives -2054.6 on the I rail from the table and -2056 through the data path, clipped to -2048. Even samples reach only -1942.7. The table for the opposite sign reaches the same -2054.6 and -1942.7 on the Q rail. These figures are printed by the ``corner_headroom`` line of ``python3 model/test_model.py``, and so are the random-symbol figures above.
 
 Framing readings
 ----------------
@@ -94,7 +98,7 @@ The pulse centre of a symbol drawn at index i of frame f is output sample 2i + 8
 Model test
 ----------
 
-``python3 model/test_model.py`` checks the transforms against numpy, the block convolution against a direct linear convolution, the rail bounds, the framing rules and the output stage. It prints one line per test and exits non-zero on any failure. The figures below are from its run of 2026-12-19, in which all 18 tests passed. The three tests added since, for a restart inside an open stream, the latest close and the takes before E, passed on 2026-12-20 with the figures unchanged (21 tests). The slip tests (ten since the rules were corrected) pass with the other 21 and their figures unchanged (31 tests). The test of a late take of a block that the stream never writes, added on 2026-12-21, passes with them (32 tests).
+``python3 model/test_model.py`` checks the transforms against numpy, the block convolution against a direct linear convolution, the rail bounds, the framing rules and the output stage. It also checks the coefficient table against the fiber and the headroom at the clip. It prints one line per test and exits non-zero on any failure. The figures below are from a run in which all 35 tests passed.
 
 The transform bounds are worst cases, summed stage by stage from half an LSB per rail of rounding and the largest twiddle error. The convolution reference is 64 times the zero-stuffed symbols convolved with the quantized response (the IDFT of the table on signed time), which is the scale of the data path at unit gain (16 from the IFFT, 8 from the FFT input, one half at the output). Its SNR bound is the figure expected from the rounding noise, 3.9 LSB squared per complex output sample, less 6 dB.
 
@@ -114,13 +118,22 @@ The transform bounds are worst cases, summed stage by stage from half an LSB per
      - SNR 43.3 dB, every pulse centre at its word
      - 31.5 dB
    * - random stream, 18 blocks
-     - SNR 53.2 dB, none clipped
+     - SNR 53.1 dB, none clipped
      - 44.0 dB
    * - the same streams, table without the delay
-     - 16.1 dB and 20.5 dB, check fails as it must
+     - 16.1 dB and 20.7 dB, check fails as it must
      - 31.4 dB and 44.0 dB
    * - rail peaks, 64 blocks of random, constant and corner symbols, each under four tables
-     - FFT 14,336, weighting 20,273, IFFT 15,638, overlap-add 8,823
+     - FFT 14,336, weighting 20,273, IFFT 15,638, overlap-add 9,989
      - 32,768, 524,288, 524,288, 1,048,576
+   * - default table, then the fiber exp(+j pi lambda^2 D L f^2 / c), against the RRC pulse
+     - error 0.037% of the pulse energy
+     - 0.1%
+   * - table for the opposite sign, through exp(-j pi lambda^2 D L f^2 / c) and through exp(+j pi lambda^2 D L f^2 / c)
+     - error 0.037% and 19.6%
+     - under 0.1%, over 1%
+   * - worst corner pattern on an even and an odd sample, default table, unit gain
+     - -1942.7 and -2054.6 (data path -1943 and -2056, port -2048)
+     - even inside the clip, odd past it by at most 8 LSB, data path within 2 LSB of the table's figure
 
-The four tables in the bounds test are the default table, the table without the delay, a table without dispersion, and one with random phases at \|C[m]\| = 16383. The last sets the peaks of the weighting, IFFT and overlap-add rows, and its overlap-add peak of 8,823 would clip at unit gain.
+The four tables in the bounds test are the default table, the table without the delay, a table without dispersion, and one with random phases at \|C[m]\| = 16383. The last sets the peaks of the weighting, IFFT and overlap-add rows, and its overlap-add peak of 9,989 would clip at unit gain.

@@ -35,7 +35,7 @@ The 8-sample delay inside h moves the pre-cursor of the pulse to the front of th
 Coefficients
 ~~~~~~~~~~~~
 
-The response is the RRC pulse at two samples per symbol times the inverse of the fiber's quadratic phase, H(f) = RRC(f) exp(+j pi lambda^2 D L f^2 / c), as given by the fiber model of *Receptor digital de comunicaciones ópticas de alta capacidad*, section 4.1, and of the Stuttgart dissertation on optical OFDM, section 2.1.2. We transform H to a centred impulse response, shift it by 8 samples, keep taps 0 to 16 under a window, and quantize C = DFT128(h) so that no |C[m]| exceeds 1.0. The generator's settings are listed in the model section below. Precompensation for a different link is a different table, loaded through the ring.
+The response is the RRC pulse at two samples per symbol times the inverse of the fiber's quadratic phase, H(f) = RRC(f) exp(-j pi lambda^2 D L f^2 / c). The fiber itself is exp(+j pi lambda^2 D L f^2 / c) for a signal synthesized with exp(+j 2 pi f t), as the tile's IFFT does. The Stuttgart dissertation on optical OFDM, section 2.1.2, gives the fiber in this form. *Receptor digital de comunicaciones ópticas de alta capacidad*, sections 4.1 and 5.2.3, gives it as exp(-j z beta2 w^2 / 2), which is the same with beta2 = -D lambda^2 / (2 pi c), and its inverse with the opposite sign. We transform H to a centred impulse response, shift it by 8 samples, keep taps 0 to 16 under a window, and quantize C = DFT128(h) so that no |C[m]| exceeds 1.0. The generator's settings are listed in the model section below. Precompensation for a different link is a different table, loaded through the ring.
 
 Framing and rate
 ----------------

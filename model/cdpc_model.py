@@ -413,11 +413,17 @@ def output_samples(blocks, tables, gain, peaks=None):
                 sum_i += previous[NEW_SAMPLES + n][0]
                 sum_q += previous[NEW_SAMPLES + n][1]
             check_rail([sum_i, sum_q], SUM_BITS, "overlap-add", peaks, "overlap-add")
-            out_i = (sum_i * gain_i - sum_q * gain_q + (1 << 14)) >> 15
-            out_q = (sum_i * gain_q + sum_q * gain_i + (1 << 14)) >> 15
+            out_i, out_q = apply_gain(sum_i, sum_q, gain_i, gain_q)
             samples.append((clip(out_i), clip(out_q)))
         previous = current
     return samples
+
+
+def apply_gain(sum_i, sum_q, gain_i, gain_q):
+    """Overlap-add sum times the Q1.14 gain, rounded to the output scale and not yet clipped."""
+    out_i = (sum_i * gain_i - sum_q * gain_q + (1 << 14)) >> 15
+    out_q = (sum_i * gain_q + sum_q * gain_i + (1 << 14)) >> 15
+    return out_i, out_q
 
 
 def clip(value):

@@ -14,6 +14,7 @@ DEFAULTS = {
     "symbol_rate": 0.875e9,         # Bd
     "wavelength": 1550e-9,          # m
     "dispersion": 100000.0,         # ps/nm, accumulated over the link
+    "fiber_sign": 1,                # +1 inverts exp(+j pi lambda^2 D L f^2 / c), -1 the opposite sign
     "delay": 8,                     # samples
     "taps": 17,
     "grid": 4096,                   # design grid, in samples at two samples per symbol
@@ -41,13 +42,21 @@ def rrc_spectrum(frequency, symbol_rate, rolloff):
     return np.sqrt(raised)
 
 
-def target_spectrum(frequency, settings):
-    """RRC times the inverse fiber phase exp(+j pi lambda^2 D L f^2 / c), then the delay."""
-    sample_rate = 2.0 * settings["symbol_rate"]
+def fiber_phase(frequency, settings):
+    """Phase of the fiber exp(+j pi lambda^2 D L f^2 / c), times fiber_sign."""
+    if settings["fiber_sign"] not in (1, -1):
+        raise ValueError("fiber_sign must be +1 or -1")
     dispersion = settings["dispersion"] * 1e-3      # ps/nm to s/m
     phase = math.pi * settings["wavelength"] ** 2 * dispersion * frequency ** 2 / SPEED_OF_LIGHT
+    return settings["fiber_sign"] * phase
+
+
+def target_spectrum(frequency, settings):
+    """RRC times the inverse of the fiber, exp(-j pi lambda^2 D L f^2 / c), then the delay."""
+    sample_rate = 2.0 * settings["symbol_rate"]
+    inverse = np.exp(-1j * fiber_phase(frequency, settings))
     delay = np.exp(-2j * math.pi * frequency * settings["delay"] / sample_rate)
-    return rrc_spectrum(frequency, settings["symbol_rate"], settings["rolloff"]) * np.exp(1j * phase) * delay
+    return rrc_spectrum(frequency, settings["symbol_rate"], settings["rolloff"]) * inverse * delay
 
 
 def full_response(**overrides):
@@ -109,6 +118,8 @@ def main(argv):
     parser.add_argument("--wavelength", type=float, default=DEFAULTS["wavelength"], help="m")
     parser.add_argument("--dispersion", type=float, default=DEFAULTS["dispersion"], help="ps/nm")
     parser.add_argument("--delay", type=int, default=DEFAULTS["delay"], help="samples")
+    parser.add_argument("--fiber-sign", type=int, choices=(1, -1), default=DEFAULTS["fiber_sign"],
+                        help="-1 for a fiber exp(-j pi lambda^2 D L f^2 / c)")
     parser.add_argument("--energy", action="store_true", help="print the captured energy instead")
     args = parser.parse_args(argv)
 
@@ -118,6 +129,7 @@ def main(argv):
         "wavelength": args.wavelength,
         "dispersion": args.dispersion,
         "delay": args.delay,
+        "fiber_sign": args.fiber_sign,
     }
     if args.energy:
         print(f"{100.0 * energy_captured(**settings):.3f}% of the response energy in the 17-tap window")

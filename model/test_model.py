@@ -263,8 +263,13 @@ def test_dr1_rejects_undelayed_table():
 
 
 # BOUNDS
-def worst_case_symbols(table, centre):
-    """Corner symbols that drive the I rail of one output sample as far negative as they can."""
+def corner(weight, direction):
+    """Corner value, -32 or 31, that moves weight times it furthest in the direction (+1 or -1)."""
+    return -32 if (weight > 0) == (direction < 0) else 31
+
+
+def worst_case_symbols(table, centre, rail="i", direction=-1):
+    """Corner symbols that drive one rail of one output sample as far as they can in the direction."""
     response, first = quantized_response(table)
     symbols = []
     for index in range(64):
@@ -273,8 +278,39 @@ def worst_case_symbols(table, centre):
             symbols.append((0, 0))
             continue
         value = response[tap]
-        symbols.append((-32 if value.real > 0 else 31, 31 if value.imag > 0 else -32))
+
+        # I = si Re(h) - sq Im(h), Q = si Im(h) + sq Re(h)
+        if rail == "i":
+            symbols.append((corner(value.real, direction), corner(-value.imag, direction)))
+        else:
+            symbols.append((corner(value.imag, direction), corner(value.real, direction)))
     return symbols
+
+
+def linear_rail(table, symbols, centre, rail):
+    """Unity-gain output rail of one sample from the table's response, before any rounding or clip."""
+    response, first = quantized_response(table)
+    total = 0.0
+    for index, (si, sq) in enumerate(symbols):
+        tap = centre - 2 * index - first
+        if 0 <= tap < len(response):
+            total += 64.0 * complex(si, sq) * response[tap]
+    return total.real if rail == "i" else total.imag
+
+
+def corner_extremes(table, centre):
+    """Largest excursion past the clip by corner symbols on one sample: (excess, value, rail, symbols)."""
+    low = -(1 << (m.SAMPLE_BITS - 1))
+    high = (1 << (m.SAMPLE_BITS - 1)) - 1
+    worst = None
+    for rail in ("i", "q"):
+        for direction in (-1, 1):
+            symbols = worst_case_symbols(table, centre, rail, direction)
+            value = linear_rail(table, symbols, centre, rail)
+            excess = low - value if direction < 0 else value - high
+            if worst is None or excess > worst[0]:
+                worst = (excess, value, rail, symbols)
+    return worst
 
 
 def test_bounds():
@@ -535,6 +571,86 @@ def test_coefficients():
     passed = magnitude <= 16384 and rail <= 16384 and magnitude >= 16382 and energy >= 0.99
     return passed, (f"max |C| {magnitude:.2f}, max rail {rail}, energy in 17 taps {100 * energy:.3f}% "
                     f"at {coefgen.DEFAULTS['dispersion']:.0f} ps/nm")
+
+
+def test_corner_headroom():
+    table = coefgen.coefficients()
+    low = -(1 << (m.SAMPLE_BITS - 1))
+    high = (1 << (m.SAMPLE_BITS - 1)) - 1
+    found = {}
+    for name, centre in (("even", 60), ("odd", 61)):
+        excess, value, rail, symbols = corner_extremes(table, centre)
+        block = symbols[:m.BLOCK_SYMBOLS] + [(0, 0)] * 8
+        side = 0 if rail == "i" else 1
+
+        # Data path, before and after the clip
+        sums = m.engine_block_natural(block, table)[centre]
+        unclipped = m.apply_gain(*sums, *m.decode_gain(UNITY_GAIN))[side]
+        word = m.tile_words([block], [block], [table], [table])[centre // 2][centre % 2]
+        port = m.unpack_sample(word)[side]
+        found[name] = {
+            "excess": excess, "value": value, "rail": rail.upper(), "unclipped": unclipped, "port": port,
+            "clipped": port == (low if value < 0 else high),
+            "window": [symbols[k] for k in range(m.BLOCK_SYMBOLS) if 0 <= centre - 2 * k < coefgen.DEFAULTS["taps"]],
+        }
+
+    # Random symbols at unit gain
+    rng = np.random.default_rng(60)
+    blocks = [[tuple(p) for p in rng.integers(-32, 32, size=(m.BLOCK_SYMBOLS, 2)).tolist()] + [(0, 0)] * 8
+              for _ in range(60)]
+    rails = np.array(m.output_samples(blocks, [table] * len(blocks), UNITY_GAIN), dtype=np.float64)
+    peak = int(np.abs(rails).max())
+    rms = float(np.sqrt(np.mean(rails ** 2)))
+
+    even, odd = found["even"], found["odd"]
+    passed = (even["excess"] < 0 and 0 < odd["excess"] <= 8 and odd["clipped"] and peak < high
+              and all(abs(f["unclipped"] - f["value"]) <= 2.0 for f in found.values()))
+    return passed, (f"worst corner pattern: even sample {even['rail']} rail {even['value']:.1f} "
+                    f"(data path {even['unclipped']}), odd sample {odd['rail']} rail {odd['value']:.1f} "
+                    f"(data path {odd['unclipped']}, port {odd['port']}, {odd['excess']:.1f} LSB past the clip) "
+                    f"from symbols {odd['window']}; random symbols over 60 frames peak {peak}, "
+                    f"r.m.s. {rms:.0f} per rail")
+
+
+def fiber_error(table, fiber_sign=1):
+    """Error energy of the table followed by the fiber, as a fraction of the RRC pulse energy.
+
+    The fiber is exp(+j pi lambda^2 D L f^2 / c) at the generator's default settings, with
+    the exponent's sign turned for fiber_sign -1, on a 4096-point grid at two samples per
+    symbol. The pulse is the RRC pulse with the table's 8-sample delay.
+    """
+    settings = coefgen.DEFAULTS
+    grid = settings["grid"]
+    sample_rate = 2.0 * settings["symbol_rate"]
+    frequency = np.fft.fftfreq(grid, 1.0 / sample_rate)
+
+    response, first = quantized_response(table)
+    taps = np.zeros(grid, dtype=np.complex128)
+    taps[np.arange(first, first + len(response)) % grid] = response
+
+    dispersion = settings["dispersion"] * 1e-3      # ps/nm to s/m
+    phase = math.pi * settings["wavelength"] ** 2 * dispersion * frequency ** 2 / coefgen.SPEED_OF_LIGHT
+    fiber = np.exp(1j * fiber_sign * phase)
+    received = np.fft.ifft(np.fft.fft(taps) * fiber)
+
+    delay = np.exp(-2j * math.pi * frequency * settings["delay"] / sample_rate)
+    pulse = np.fft.ifft(coefgen.rrc_spectrum(frequency, settings["symbol_rate"], settings["rolloff"]) * delay)
+    return float(np.sum(np.abs(received - pulse) ** 2) / np.sum(np.abs(pulse) ** 2))
+
+
+def test_table_inverts_fiber():
+    error = fiber_error(coefgen.coefficients())
+    return error < 1e-3, (f"default table, then the fiber exp(+j pi lambda^2 D L f^2 / c): error {100 * error:.4f}% "
+                          f"of the RRC pulse energy, limit 0.1%")
+
+
+def test_opposite_sign_table():
+    table = coefgen.coefficients(fiber_sign=-1)
+    opposite = fiber_error(table, -1)
+    reference = fiber_error(table)
+    return opposite < 1e-3 and reference > 1e-2, (
+        f"table for the opposite sign: error {100 * opposite:.4f}% through exp(-j pi lambda^2 D L f^2 / c), "
+        f"{100 * reference:.1f}% through exp(+j pi lambda^2 D L f^2 / c)")
 
 
 def test_coefgen_command():
@@ -849,6 +965,9 @@ TESTS = [
     ("gain_and_table_swap", test_gain_and_swap),
     ("port_packing", test_packing),
     ("coefficient_table", test_coefficients),
+    ("table_inverts_fiber", test_table_inverts_fiber),
+    ("opposite_sign_table", test_opposite_sign_table),
+    ("corner_headroom", test_corner_headroom),
     ("coefgen_command", test_coefgen_command),
 ]
 

@@ -28,8 +28,16 @@ STREAM_FIELDS = ["start", "frames", "close", "word_base", "in_underrun first", "
 INPUT_FLAGS = ["in_underrun", "in_overrun", "rate_breach"]
 MAX_STREAMS = 3
 
+# Vector tables are made for a fiber of the opposite sign, which is a legal input. Keep that sign, because
+# the golden trace was recorded on these tables.
+VECTOR_FIBER_SIGN = -1
+
 
 # STIMULUS HELPERS
+def vector_table(**settings):
+    return coefgen.coefficients(fiber_sign=VECTOR_FIBER_SIGN, **settings)
+
+
 def random_symbols(rng, count):
     return [(rng.randint(-32, 31), rng.randint(-32, 31)) for _ in range(count)]
 
@@ -566,8 +574,8 @@ def main(argv):
     folder.mkdir(parents=True, exist_ok=True)
     rng = random.Random(args.seed)
 
-    table_a = coefgen.coefficients()
-    table_b = coefgen.coefficients(dispersion=-40000.0, rolloff=0.15)
+    table_a = vector_table()
+    table_b = vector_table(dispersion=-40000.0, rolloff=0.15)
     write_hex(folder / "table_a.hex", [f"{word:08x}" for word in coefgen.table_words(table_a)], ["C[m] = {C_I, C_Q}"])
     write_hex(folder / "table_b.hex", [f"{word:08x}" for word in coefgen.table_words(table_b)], ["C[m] = {C_I, C_Q}"])
 

@@ -5,10 +5,9 @@ import random
 from pathlib import Path
 
 import gen_cases as cases
-from gen_cases import Case, burst, sparse, framed, words_of, write_case, write_hex
+from gen_cases import Case, burst, sparse, framed, vector_table, words_of, write_case, write_hex
 
 model = cases.model
-coefgen = cases.coefgen
 
 # The files name this generator, and sl_close carries four streams (the bench's plan array holds five).
 cases.MARK = "// Made by tests/cases/gen_slip_cases.py; do not edit."
@@ -417,7 +416,7 @@ def main(argv):
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     rng = random.Random(args.seed)
-    table = coefgen.coefficients()
+    table = vector_table()
 
     tests = [sl_word55, sl_low_words, sl_before_e, sl_no_take, sl_word10_plan, sl_eight, sl_ninth, sl_boundary,
              sl_stream_start, sl_core_reset, sl_ring_reset, sl_close, sl_late]

@@ -90,7 +90,7 @@ Complex values carry I and Q as two's-complement rails. Every product with a coe
      - 12
      - clip(round(sum * G / 2^15)) to -2048 .. 2047
 
-With unit gain the output is half the IFFT value. A full-scale symbol stream then peaks at about 1,000 to 1,500, which leaves the clip for the rare peaks that dispersion precompensation builds up.
+With unit gain the output is half the IFFT value. A stream of random full-scale symbols then peaks at about 1,600 with an r.m.s. of about 590 per rail (model test, ``corner_headroom``), which leaves the clip for the rare peaks that dispersion precompensation builds up. The worst pattern of corner symbols reaches the clip (model, Coefficient generator).
 
 Both transforms are radix-2^2 decimation in frequency, computed in place and read out in bit-reversed order. In vector form, for a transform of length N (64 forward, 128 inverse), with rot = -j for the FFT and +j for the IFFT, and W_M^e = exp(-+j 2 pi e / M) with the same sign choice:
 

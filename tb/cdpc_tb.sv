@@ -1700,6 +1700,112 @@ module cdpc_tb;
     reg_write(REG_RING_STATUS, 32'h3);
     reg_expect(REG_RING_STATUS, 32'h0, "RING_STATUS at the end");
     status_expect("STATUS at the end");
+
+    // requests that meet a core reset
+    sweep_core_reset("STATUS write", REG_STATUS, 32'h00000020, 32'h00000000, 32'h00000020);
+    sweep_core_reset("GAIN_X write", REG_GAIN_X, 32'h12345678, 32'h12345678, UNITY_GAIN);
+    sweep_core_reset("TABLE swap", REG_TABLE, 32'd1, 32'd1, 32'd0);
+  endtask
+
+  // A write whose last byte is sampled at ring edge e, with rst_n applied at e + offset ns by core_reset_now,
+  // and the register read back once the response is in and the core domain is out of reset.
+  real reset_released;                       // ns after edge e at which rst_n rose
+
+  task automatic request_across_reset(input logic [15:0] address, input logic [31:0] data, input real offset, input int length,
+                                      output bit refused, output logic [31:0] value);
+    int index;
+    int last;
+    real edge_time;
+    @(negedge ring_clk);
+    while (ring_cycle + 1 < ring_free) begin
+      @(negedge ring_clk);
+    end
+    index = rx_claimed;
+    edge_time = $realtime + RING_PERIOD / 2.0 + 7.0 * RING_PERIOD;
+    fork
+      ring_send(request(8'h00, OP_WRITE, address, data));
+      begin
+        #(edge_time + offset - period_ns * 0.2 - $realtime);
+        core_reset_now(length);
+        reset_released = $realtime - edge_time;
+      end
+    join
+    last = tx_first + 7;
+    wait_frame(index, last + RESPONSE_LIMIT + 8);
+    refused = rx_count > index && rx_frame[index % 1024][54] === 1'b1;
+    collect_response(index, last, answer(OP_WRITE, address, data, refused),
+                     $sformatf("write of %04x with rst_n low from e + %0.2f to e + %0.2f ns", address, offset, reset_released));
+    ring_free = tx_first + FRAME_SPACING;
+    if (rx_count > index && rx_first[index % 1024] + 8 > ring_free) begin
+      ring_free = rx_first[index % 1024] + 8;
+    end
+    while (cycle < reset_to) begin
+      @(negedge clk);
+    end
+    ring_job(JOB_PLAIN, OP_READ, address, 32'd0, 1'b0, 1'b0, "");
+    value = call_result;
+  endtask
+
+  // Resets of about three core cycles start from just after e to 40 ns later in steps of 2.5 ns, followed by
+  // resets of about 1.4 ns and long ones. The offsets keep rst_n off the rising edges of both clocks.
+  localparam int SWEEP_POINTS = 24;
+
+  function automatic real sweep_offset(input int point);
+    real short_offset [0:3] = '{1.45, 5.45, 13.45, 17.45};
+    real long_offset [0:2] = '{0.8, 8.3, 18.3};
+    if (point < 17) begin
+      return 0.8 + 2.5 * point;
+    end
+    return point < 21 ? short_offset[point - 17] : long_offset[point - 21];
+  endfunction
+
+  function automatic int sweep_length(input int point);
+    int long_length [0:2] = '{30, 60, 30};
+    if (point < 17) begin
+      return 5;
+    end
+    return point < 21 ? 3 : long_length[point - 21];
+  endfunction
+
+  // A request with an error response must leave no effect, so its register reads the reset value. One with a
+  // success response was executed, either after the reset (the written value reads back) or before it, when the
+  // reset has returned the register to its reset value. The ports do not show which of the two came first, so
+  // either value is accepted after a success.
+  task automatic sweep_core_reset(input string what, input logic [15:0] address, input logic [31:0] data,
+                                  input logic [31:0] written, input logic [31:0] reset_value);
+    bit refused;
+    logic [31:0] value;
+    string outcome;
+    int failed_requests;
+    int written_values;
+    int reset_values;
+    int broken;
+    failed_requests = 0;
+    written_values = 0;
+    reset_values = 0;
+    broken = 0;
+    for (int point = 0; point < SWEEP_POINTS; point++) begin
+      request_across_reset(address, data, sweep_offset(point), sweep_length(point), refused, value);
+      failed_requests = failed_requests + (refused ? 1 : 0);
+      written_values = written_values + (!refused && value === written ? 1 : 0);
+      reset_values = reset_values + (!refused && value === reset_value ? 1 : 0);
+      if (refused ? value !== reset_value : value !== written && value !== reset_value) begin
+        broken = broken + 1;
+        if (broken == 1) begin
+          outcome = "a success";
+          if (refused) begin
+            outcome = "an error";
+          end
+          fail($sformatf("ring: %s with rst_n low from e + %0.2f to e + %0.2f ns got %s response, then %04x reads %08x",
+                         what, sweep_offset(point), reset_released, outcome, address, value));
+        end
+      end
+    end
+    $display("ring: %s across core reset, %0d placements: %0d error responses, %0d successes with the written value, %0d with the reset value, %0d broke the rule",
+             what, SWEEP_POINTS, failed_requests, written_values, reset_values, broken);
+    if (broken > 1) begin
+      fail($sformatf("ring: %s across core reset broke the rule at %0d of %0d placements", what, broken, SWEEP_POINTS));
+    end
   endtask
 
   task automatic test_isolated();

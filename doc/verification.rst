@@ -26,7 +26,7 @@ Bench runs
    * - ``takes``
      - take latency, takes at edges 0 and 1 of a stream (ignored), takes before E on both sides of block 0's completion (zero word and ``out_underrun``, the reader held), takes after E into an incomplete block (zero word and ``out_underrun``, the word used up), late takes and their flags, RW1C clears (DR-8 in the base revision)
    * - ``ring``
-     - every register, both shadow tables read back, forwarding and hop count, truncated and dropped frames, bad operations and addresses. Requests for this tile are cut after two, three and five bytes, the first two with an address byte on ``ring_in_data`` in the idle cycle after the cut, and each is followed by requests whose responses must echo their own address
+     - every register, both shadow tables read back, forwarding and hop count, truncated and dropped frames, bad operations and addresses. Requests for this tile are cut after two, three and five bytes, the first two with an address byte on ``ring_in_data`` in the idle cycle after the cut, and each is followed by requests whose responses must echo their own address. Writes of ``STATUS``, ``GAIN_X`` and ``TABLE`` each meet a core reset at 24 placements after the request's last byte (17 resets of about three core cycles from e + 0.8 to e + 40.8 ns, four of 1.45 ns, three of 28 to 58 ns): an error response must leave the register at its reset value, a success the written or the reset value, and every response must end within 40 ring cycles
    * - ``isolated``
      - one symbol (DR-1): the pulse lies in one block and its tail, centred at sample 8, presented at edge 482
    * - ``rate``

@@ -89,7 +89,7 @@ Two differences between the specification, the model and the RTL were found whil
 Coverage and mutants
 --------------------
 
-The first two rows are from ``signoff run --only lock,design,bench,coverage,mutants`` at each level at commit 72bd1a2, when the engine's configuration ran only the first ten runs of the table above. The last row is from ``signoff run signoff/cdpc_engine.toml --only mutants`` at commit c089c46, after ``engine_direct`` was added. Coverage and the tile's mutants were not run again.
+The first two rows are from ``signoff run --only lock,design,bench,coverage,mutants`` at each level at commit 72bd1a2, when the engine's configuration ran only the first ten runs of the table above. The last row is from ``signoff run signoff/cdpc_engine.toml --only mutants`` at commit c089c46, after ``engine_direct`` was added. The tile's coverage and mutants were run again at commit a1bc3ee, with the ring test's core-reset sweep, and gave the same figures and the same survivor.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ The two tile branches left are the ``test_mode`` arm of ``reset_sync.v``, which 
 
 Survivors that the bench does not catch, each with the reason:
 
-- Tile, ``ring_node.v`` line 173 (``in_valid`` stuck at 1 in the load of the low address byte). The byte on ``ring_in_data`` in the idle cycle after a request for this tile cut after byte 2 is taken into ``frame_addr``. ``ring`` drives exactly that case, with 0x11 on ``ring_in_data``, and a copy of the tree with the mutation passed all twelve runs. The mutant is equivalent, which a proof on ``ring_node.v`` alone settles (SymbiYosys, ``abc pdr``, unbounded). It compares the node with its mutant from any start state of both, after a ring reset and under any inputs. ``ring_out_valid``, ``ring_out_data`` and ``req`` must be equal in every cycle, and ``req_op``, ``req_addr`` and ``req_wdata`` in every cycle with ``req`` high, which is when the bridge captures them. The proof passes in 12 s. With the load never taken (``in_valid`` stuck at 0) it fails at step 12 on ``req_addr``. The same change in the load of the high byte (line 170), which the draw did not pick, is proved equivalent in the same way, and ``ring`` now reaches it with a request cut after byte 1.
+- Tile, ``ring_node.v`` line 176 (``in_valid`` stuck at 1 in the load of the low address byte). The byte on ``ring_in_data`` in the idle cycle after a request for this tile cut after byte 2 is taken into ``frame_addr``. ``ring`` drives exactly that case, with 0x11 on ``ring_in_data``, and a copy of the tree with the mutation passed all twelve runs. The mutant is equivalent, which a proof on ``ring_node.v`` alone settles (SymbiYosys, ``abc pdr``, unbounded). It compares the node with its mutant from any start state of both, after a ring reset and under any inputs. ``ring_out_valid``, ``ring_out_data`` and ``req`` must be equal in every cycle, and ``req_op``, ``req_addr`` and ``req_wdata`` in every cycle with ``req`` high, which is when the bridge captures them. The proof passes in 12 s. With the load never taken (``in_valid`` stuck at 0) it fails at step 12 on ``req_addr``. The same change in the load of the high byte (line 173), which the draw did not pick, is proved equivalent in the same way, and ``ring`` now reaches it with a request cut after byte 1.
 - Engine, ``ram_1p_128x64.v`` line 11 (``ce`` of ``u_coef.u_table1`` stuck at 1) and ``coef_bank.v`` line 50 (``shadow_read`` stuck at 1 in the enable of table 0). Both add table reads. A table's read data are used only on the edge after a read that the design also makes (a weighting read, or a shadow read for ``cfg_rdata``), and outside the weighting window ``bin_weight`` forces the spectrum operand to zero, so the coefficient it multiplies has no effect.
 - Engine, ``engine_ctrl.v`` line 143 (``~rst_n_q`` stuck at 1 in ``gate_en``). The data path clock gate stays open, so the data path also takes the edges while no block is in flight.
 

@@ -89,7 +89,7 @@ Two differences between the specification, the model and the RTL were found whil
 Coverage and mutants
 --------------------
 
-The first two rows are from ``signoff run --only lock,design,bench,coverage,mutants`` at each level at commit 72bd1a2, when the engine's configuration ran only the first ten runs of the table above. The last row is from ``signoff run signoff/cdpc_engine.toml --only mutants`` at commit c089c46, after ``engine_direct`` was added. The tile's coverage and mutants were run again at commit a1bc3ee, with the ring test's core-reset sweep, and gave the same figures and the same survivor.
+The first two rows are from ``signoff run --only lock,design,bench,coverage,mutants`` at each level at commit 72bd1a2, when the engine's configuration ran only the first ten runs of the table above. The last row is from ``signoff run signoff/cdpc_engine.toml --only mutants`` at commit c089c46, after ``engine_direct`` was added. The tile's coverage and mutants were run again at commit a1bc3ee, with the ring test's core-reset sweep: lines 100%, branches 683 of 685, mutants 29 of 30 and 20 of 20, with the same survivor.
 
 .. list-table::
    :header-rows: 1

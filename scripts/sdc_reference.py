@@ -31,7 +31,12 @@ def port_names(command):
 def check(path):
     delays = 0
     missing = []
-    for command in commands(path):
+    try:
+        parsed = list(commands(path))
+    except OSError as error:
+        print(f"FAIL {path}: {error.strerror}")
+        return False
+    for command in parsed:
         name = command.split()[0]
         if name not in DELAY_COMMANDS:
             continue

@@ -32,7 +32,7 @@ Every file is built by make from a clean checkout, for both levels and both revi
      - ``cdpc_tile.v``
      - ``cdpc_tile.v``
    * - SDC
-     - ``cdpc_engine_func.sdc`` and ``cdpc_engine_shift.sdc``, written from the final database with the clocks propagated and ``scan_en`` (and at the top ``test_mode``) held at 0 in func and 1 in shift
+     - ``cdpc_engine_func.sdc`` and ``cdpc_engine_shift.sdc``, written from the final database with the clocks propagated and ``scan_en`` (and at the top ``test_mode``) held at 0 in func and 1 in shift. Each port delay names a register's clock pin as its reference pin, the one nearest the mean arrival, so that the budget counts from the mean clock arrival as below
      - ``cdpc_tile_func.sdc``, ``cdpc_tile_shift.sdc``
      - the same
    * - pin order

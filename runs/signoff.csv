@@ -20,20 +20,20 @@ cdpc_tile,bench_busy_from_ns,36858
 cdpc_tile,bench_busy_to_ns,39890
 cdpc_tile,bench_symbol_to_sample_cycles,482
 cdpc_tile,bench_symbols_per_kcycle,875
-cdpc_tile,cell_area_um2,4814.02
+cdpc_tile,cell_area_um2,4798.86
 cdpc_tile,core_area_um2,90579.3
 cdpc_tile,die_area_um2,92088.3
 cdpc_tile,die_aspect,2.99908
 cdpc_tile,excepted_endpoints,1186
 cdpc_tile,exceptions,7
-cdpc_tile,hold_slack_ns,0.000886
+cdpc_tile,hold_slack_ns,0.000569
 cdpc_tile,max_delays_ns,11
 cdpc_tile,period_ns,1
-cdpc_tile,power_mw,314.414
-cdpc_tile,setup_slack_ns,0.028767
-cdpc_tile,synth_cells,32416
+cdpc_tile,power_mw,314.329
+cdpc_tile,setup_slack_ns,0.015175
+cdpc_tile,synth_cells,32446
 cdpc_tile,timed_endpoints,13554
-cdpc_tile,wire_length_um,266922
+cdpc_tile,wire_length_um,262113
 cdpc_tile-eco,bench_busy_from_ns,36858
 cdpc_tile-eco,bench_busy_to_ns,39890
 cdpc_tile-eco,bench_symbol_to_sample_cycles,482

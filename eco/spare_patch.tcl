@@ -82,6 +82,15 @@ proc center {object} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc um {point} {
+  global dbu
+  format "(%.1f, %.1f)" [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]
+}
+
 proc middle {points} {
   set sum_x 0
   set sum_y 0
@@ -94,7 +103,8 @@ proc middle {points} {
 }
 
 # The nearest free spare of a master to a point, taken from the free list.
-proc take_spare {master point} {
+# With a home point, a spare farther from it than the point is counted that much farther away.
+proc take_spare {master point {home {}}} {
   global free
   if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
     error "no free spare of $master is left"
@@ -104,11 +114,17 @@ proc take_spare {master point} {
   foreach inst [dict get $free $master] {
     lassign [center $inst] cx cy
     set length [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$home ne ""} {
+      set length [expr {$length + max(0, [distance [center $inst] $home] - [distance $point $home])}]
+    }
     if {$best eq "" || $length < [lindex $best 0]} {
       set best [list $length $inst]
     }
   }
-  set inst [lindex $best 1]
+  return [claim_spare $master [lindex $best 1]]
+}
+proc claim_spare {master inst} {
+  global free
   dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
 
   # The base keeps its spares dont_touch against repair; a used one is freed with its tie net.
@@ -377,7 +393,9 @@ proc connect_spare {inst pins} {
 }
 foreach item $patch_selects {
   lassign $item index master pins output moved
-  set spare [take_spare $master [dict get $targets select$index]]
+  # A select's inputs come from the sequencer's gates, so a spare beyond its registers as seen from
+  # the sequencer lengthens them twice: one 46 um past its registers drew three inputs 117 um long.
+  set spare [take_spare $master [dict get $targets select$index] $default_point]
   connect_spare $spare [concat $pins [list Y $output]]
   set out [dict get $net_of $output]
   foreach pin $moved {
@@ -411,33 +429,44 @@ foreach item $patch_flops {
 # read 580 ps once extracted (release 1.3's trial).
 set slew_limit [expr {0.6 * 320}]
 set slew_index 0
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-proc spare_buffer {point why} {
-  global free used
+# Spare gates serve as buffers with the inputs named here on the net and the others left on their
+# tie-low net: AND2x2 with both inputs, OR2x2 with A, AO21x1 and AO22x1 with A1 and A2. The cluster
+# holds 14 spare buffers and a site group one, so a patch whose select terms and long nets take more
+# would otherwise reach for buffers 60 um away. The strongest free one within the given distance of
+# the point is taken, the nearest among equals; none found is no error.
+set buffer_inputs {BUFx4_ASAP7_75t_R A BUFx2_ASAP7_75t_R A AND2x2_ASAP7_75t_R {A B} OR2x2_ASAP7_75t_R A
+  AO21x1_ASAP7_75t_R {A1 A2} AO22x1_ASAP7_75t_R {A1 A2}}
+set buffer_drive {BUFx4_ASAP7_75t_R 0 BUFx2_ASAP7_75t_R 1 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1
+  AO21x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 2}
+proc spare_buffer {point why within} {
+  global free used buffer_inputs buffer_drive
   set best {}
-  foreach master {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+  foreach master [dict keys $buffer_inputs] {
     if {![dict exists $free $master]} continue
     foreach inst [dict get $free $master] {
       set length [distance [center $inst] $point]
-      if {$best eq "" || $length < [lindex $best 0]} {
-        set best [list $length $master]
+      if {$length >= $within} continue
+      set drive [dict get $buffer_drive $master]
+      if {$best eq "" || $drive < [lindex $best 3] || ($drive == [lindex $best 3] && $length < [lindex $best 0])} {
+        set best [list $length $master $inst $drive]
       }
     }
   }
   if {$best eq ""} {
-    error "no free spare buffer is left for $why"
+    return ""
   }
-  set inst [take_spare [lindex $best 1] $point]
-  lappend used [list [$inst getName] [lindex $best 1] $why]
+  lassign $best length master inst
+  claim_spare $master $inst
+  lappend used [list [$inst getName] $master $why]
   return $inst
 }
 proc buffered_net {input inst} {
-  global block slew_index
+  global block slew_index buffer_inputs
   set net [odb::dbNet_create $block eco_slew_$slew_index]
   incr slew_index
-  rewire [$inst findITerm A] $input
+  foreach pin [dict get $buffer_inputs [[$inst getMaster] getName]] {
+    rewire [$inst findITerm $pin] $input
+  }
   rewire [$inst findITerm Y] $net
   return $net
 }
@@ -472,7 +501,7 @@ proc buffer_net {net} {
   set start ""
   foreach item [lsort -integer -index 0 $keyed] {
     lassign $item x iterm
-    if {$start ne "" && ($x - $start > 30 * $dbu || [llength $group] >= 10)} {
+    if {$start ne "" && ($x - $start > 30 * $dbu || [llength $group] >= 8)} {
       lappend groups $group
       set group {}
       set start ""
@@ -485,48 +514,39 @@ proc buffer_net {net} {
   if {[llength $group]} {
     lappend groups $group
   }
-  # A buffer beside the driver drives the trunk; the groups within 30 um of it hang on the trunk, and
-  # each side's chain runs out to its groups from the nearest to the farthest.
-  set trunk_buffer [spare_buffer [center [[$net getFirstOutput] getInst]] "driver of $name"]
-  set trunk [buffered_net $net $trunk_buffer]
-  set origin [center $trunk_buffer]
-  set buffers 1
-  foreach side {west east} {
-    set keyed {}
-    foreach group $groups {
-      set target [middle [lmap iterm $group {center [$iterm getInst]}]]
-      if {($side eq "west") == ([lindex $target 0] < [lindex $origin 0])} {
-        lappend keyed [list [distance $origin $target] $target $group]
+
+  # Each group of loads gets a buffer of its own beside the driver, and a group over 60 um away a
+  # second one beside it where a free one stands within 15 um. A buffer of an earlier round that
+  # drives one group gets none beside it.
+  set driver [center [[$net getFirstOutput] getInst]]
+  set buffers 0
+  set keyed {}
+  foreach group $groups {
+    lappend keyed [list [distance $driver [middle [lmap iterm $group {center [$iterm getInst]}]]] $group]
+  }
+  foreach item [lsort -integer -decreasing -index 0 $keyed] {
+    set group [lindex $item 1]
+    set target [middle [lmap iterm $group {center [$iterm getInst]}]]
+    set output $net
+    set where "[llength $group] loads of $name at [um $target] um"
+    if {![string match eco_slew_* $name] || [llength $groups] > 1} {
+      set inst [spare_buffer $driver "driver of $where" [expr {15 * $dbu}]]
+      if {$inst ne ""} {
+        set output [buffered_net $output $inst]
+        incr buffers
       }
     }
-    set input $trunk
-    set from $origin
-    foreach item [lsort -integer -index 0 $keyed] {
-      lassign $item length target group
-      for {set step 0} {[distance $from $target] > 60 * $dbu} {incr step} {
-        if {$step >= 8} {
-          error "no chain of spare buffers reaches the loads of $name at [lmap v $target {expr {$v / $dbu}}] um"
-        }
-        set length [distance $from $target]
-        set point [list [expr {[lindex $from 0] + ([lindex $target 0] - [lindex $from 0]) * 50 * $dbu / $length}] \
-          [expr {[lindex $from 1] + ([lindex $target 1] - [lindex $from 1]) * 50 * $dbu / $length}]]
-        set inst [spare_buffer $point "repeater on $name"]
-        if {[distance [center $inst] $target] >= [distance $from $target] - 10 * $dbu} {
-          error "the spare buffer nearest to [lmap v $point {expr {$v / $dbu}}] um brings $name no nearer to its loads"
-        }
-        set input [buffered_net $input $inst]
-        set from [center $inst]
+    if {[distance $driver $target] > 60 * $dbu} {
+      set inst [spare_buffer $target "buffer of $where" [expr {15 * $dbu}]]
+      if {$inst ne ""} {
+        set output [buffered_net $output $inst]
         incr buffers
+      } else {
+        puts "ECO: no free spare buffer within 15 um of $where"
       }
-      set output $input
-      if {[distance $from $target] > 30 * $dbu} {
-        set inst [spare_buffer $target "buffer of [llength $group] loads of $name"]
-        set output [buffered_net $input $inst]
-        incr buffers
-      }
-      foreach iterm $group {
-        rewire $iterm $output
-      }
+    }
+    foreach iterm $group {
+      rewire $iterm $output
     }
   }
   puts [format "ECO: %s buffered, %d groups of loads, %d spare buffers" $name [llength $groups] $buffers]

@@ -258,7 +258,7 @@ Target. ``make tile-eco`` builds the revision to ``build/tile_eco``; ``make buil
 
 - The patches are applied to a copy of rtl/ and tb/, and the copy's top is synthesized as the base's was.
 - ``eco/patch.py`` derives the patch. A register is changed when its next state in the new netlist reads a register that the base lacks. Each changed register gets a two-way select (AO22) at the highest net of the base's buffer tree that feeds only it: the base's next state when the select term is low, the patched function when it is high. The patched functions are mapped by Yosys and ABC onto the spare masters only, with the select term as the care set, and may read any net of the read sequencer or of its ports, so the base's own nets serve wherever they carry a needed function. A SAT proof compares the next state of every register of the patched base with the new netlist's; each counterexample joins the simulation patterns and the patch is derived again, and a patch that is not proved stops the make. No base cell is made dead, since each select keeps the base's next state as its low leg, so nothing is disconnected.
-- ``eco/spare_patch.tcl`` assigns each patch cell to the free spare of its master nearest to the cells that drive its inputs (a select to the pins that it takes over), connects it, and reads each base net from the copy of the net, through its buffers, whose driver is nearest, so that a long net is not routed again for one more load; the search stops at a buffer whose input a select takes over, since past it the net carries the patched value. Every patch net's slew is then judged on placement estimates, and one whose worst load reads over 60% of the kit's 320 ps limit gets spare buffers: one beside its driver for a trunk, and chains of spare buffers, about 50 um apart, out to groups of loads farther than 30 um (the site groups' buffers serve as repeaters along the strip). A spare is free while its output has no net (a flop: while its D pin is on its tie net). A new register is a spare flop, which keeps its clock leaf, scan enable and place in the chain; only its D pin changes. A changed or new register whose D pin falls under the routing stage's hold margin at FF, and under its slack before the patch, gets a spare BUFx2 in front of it, timed on the base's extracted parasitics with placement estimates for the new nets; the stage reports every used spare whose output slew is over 80% of the kit's limit. It stops if any cell was added, removed, moved or resized, or if a scan chain differs from the base's, flop by flop. It writes ``reports/eco.rpt``: the spares used, with their role, the spares left by cluster and master, and the nets to route.
+- ``eco/spare_patch.tcl`` assigns each patch cell to the free spare of its master nearest to the cells that drive its inputs (a select to the pins that it takes over, where a spare farther from the sequencer than those pins counts the overshoot, since the select's inputs come from the sequencer), connects it, and reads each base net from the copy of the net, through its buffers, whose driver is nearest, so that a long net is not routed again for one more load; the search stops at a buffer whose input a select takes over, since past it the net carries the patched value. Every patch net's slew is then judged on placement estimates, and one whose worst load reads over 60% of the kit's 320 ps limit gets spare buffers. Its loads are cut into groups of at most eight within 30 um along the strip, and each group gets a buffer of its own within 15 um of the driver and, when it lies over 60 um away, a second one within 15 um of it, the strongest free one first. Besides BUFx4 and BUFx2, a spare AND2x2 (both inputs on the net), OR2x2 (A), AO21x1 or AO22x1 (A1 and A2) serves as a buffer, its other inputs left on their tie-low net, because the cluster holds only 14 buffers. A spare is free while its output has no net (a flop: while its D pin is on its tie net). A new register is a spare flop, which keeps its clock leaf, scan enable and place in the chain; only its D pin changes. A changed or new register whose D pin falls under the routing stage's hold margin at FF, and under its slack before the patch, gets a spare BUFx2 in front of it, timed on the base's extracted parasitics with placement estimates for the new nets; the stage reports every used spare whose output slew is over 80% of the kit's limit. It stops if any cell was added, removed, moved or resized, or if a scan chain differs from the base's, flop by flop. It writes ``reports/eco.rpt``: the spares used, with their role, the spares left by cluster and master, and the nets to route.
 - The touched nets (each net that gained or lost a pin) lose their wires and are routed in a scratch session with every other wire held, and their wires are spliced into the patched database, as below. The final stage runs without Vt swaps, since a swap changes a cell's master.
 - ``make eco-checks`` runs the four-state simulation in slip mode, flat timing in both modes at SS and FF, the latency and trace scripts, the DRC windows of the used spares, and the patch's proof on a patch with one select's data inputs swapped, which must fail. Scan shift flushes every chain of the patched netlist in the base's order.
 

@@ -381,7 +381,7 @@ The ``slip`` pin gets a cluster of its own (BUFx2, AND2x2, INVx1 and SDFHx1, two
 
 Vt and drive. A metal-only change cannot swap a Vt or resize, so the spares' Vt and drive are chosen from the slack that they will meet. The sequencer's loop has +455.2 ps at SS in release 1.2's base (runs/19), and the ``slip`` port has the 400 ps budget of ``take``. By the kit's Liberty, RVT gates of the smallest drive (x1, or x2 where the kit has no x1) take 50 to 75 ps at SS with 3 to 6 fF of load and a 40 ps input edge. A select in front of a register adds one AO22 stage, about 60 ps, to the base's path, and the patched function starts from registers with the whole cycle, so five levels and their wires fit with several hundred ps left; LVT would buy speed that no path needs, at a higher leakage. Flops are SDFHx1, the scan twin that the flow uses.
 
-Distance. An x1 spare drives its wire alone. AO22x1 in RVT at SS rises at about 14 ps per fF of load; with 80% of the kit's 320 ps slew limit kept, as the ECO stage reports, it drives about 18 fF, about 90 um of wire at the platform's 0.173 fF/um once two pins are counted. A patch net runs from a base driver to a spare and from a spare to a register, so a spare should lie within about half of that, 45 um, of the cells it joins. The stage fills the free sites nearest to the median of the sequencer's 384 cells, mixing the masters evenly so that every part of the cluster offers each kind; the cluster's 482 spares lie within 7.3 um of that point (release 1.3, runs/20). The sequencer's read-address registers sit beside the buffer banks they address, from 164 to 403 um along the strip, so a patch net to them is longer than that: the ECO stage judges every patch net's slew and puts spare buffers on those that need them, taking the site groups' buffers as repeaters along the strip (integration notes, Making a metal-only change).
+Distance. An x1 spare drives its wire alone. AO22x1 in RVT at SS rises at about 14 ps per fF of load; with 80% of the kit's 320 ps slew limit kept, as the ECO stage reports, it drives about 18 fF, about 90 um of wire at the platform's 0.173 fF/um once two pins are counted. A patch net runs from a base driver to a spare and from a spare to a register, so a spare should lie within about half of that, 45 um, of the cells it joins. The stage fills the free sites nearest to the median of the sequencer's 384 cells, mixing the masters evenly so that every part of the cluster offers each kind; the cluster's 482 spares lie within 7.3 um of that point (release 1.3, runs/20). The sequencer's read-address registers sit beside the buffer banks they address, from 164 to 403 um along the strip, so a patch net to them is longer than that: the ECO stage judges every patch net's slew and puts spare buffers, or spare AND2, OR2, AO21 and AO22 gates wired as buffers, on those that need them, beside their drivers and beside far groups of loads (integration notes, Making a metal-only change).
 
 Power
 -----

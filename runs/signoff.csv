@@ -38,18 +38,18 @@ cdpc_tile-eco,bench_busy_from_ns,36858
 cdpc_tile-eco,bench_busy_to_ns,39890
 cdpc_tile-eco,bench_symbol_to_sample_cycles,482
 cdpc_tile-eco,bench_symbols_per_kcycle,875
-cdpc_tile-eco,cell_area_um2,4814.02
+cdpc_tile-eco,cell_area_um2,4798.86
 cdpc_tile-eco,core_area_um2,90579.3
 cdpc_tile-eco,die_area_um2,92088.3
 cdpc_tile-eco,die_aspect,2.99908
 cdpc_tile-eco,eco_cells,0
 cdpc_tile-eco,excepted_endpoints,1190
 cdpc_tile-eco,exceptions,7
-cdpc_tile-eco,hold_slack_ns,0.001263
+cdpc_tile-eco,hold_slack_ns,0.000569
 cdpc_tile-eco,max_delays_ns,11
 cdpc_tile-eco,period_ns,1
-cdpc_tile-eco,power_mw,314.43
-cdpc_tile-eco,setup_slack_ns,0.025224
-cdpc_tile-eco,synth_cells,32486
+cdpc_tile-eco,power_mw,314.35
+cdpc_tile-eco,setup_slack_ns,0.016054
+cdpc_tile-eco,synth_cells,32541
 cdpc_tile-eco,timed_endpoints,13558
-cdpc_tile-eco,wire_length_um,269243
+cdpc_tile-eco,wire_length_um,265436

@@ -402,3 +402,14 @@ Slack is at SS with 5% OCV and 30 ps setup uncertainty, hold at FF with 8 ps; be
      - 0 router violations, DRC pass; slip ECO 215 spares used, 0 cells added, removed, moved or resized
      - 7,720.8 (engine), 4,814.0 (top)
      - 20-release-1.3.rst
+   * - release 1.4
+     - 4280b40 (base at ce89473 and b882df3; no base input differs)
+     - all three
+     - ring node leaves a raised request to the bridge; mode SDCs with reference pins; top laid out again, slip revision made again on its spares with the new slew buffering; full sign-off with --record
+     - +20.4 (engine), +15.2 (top)
+     - 0
+     - +6.5 (engine), +0.6 (top)
+     - 0
+     - 0 router violations, DRC pass; slip ECO 243 spares used, 0 cells added, removed, moved or resized
+     - 7,720.8 (engine), 4,798.9 (top)
+     - 21-release-1.4.rst

@@ -239,7 +239,7 @@ The slip revision's M2 to M7 shapes that differ from the base's (``make eco-pict
 .. image:: img/tile_eco_wires_21.png
    :width: 700
 
-The same difference on layer 19 in the window of 250 to 330 um by 0 to 30 um, the cluster's used spares:
+The changed M2 shapes in the window of 250 to 330 um by 0 to 30 um, at the cluster's used spares:
 
 .. image:: img/tile_eco_diff_21.png
    :width: 600

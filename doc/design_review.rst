@@ -126,7 +126,7 @@ The plan was reviewed against the requirements before design work, by working co
      - The sequencer loop's own slack was in no run record, while one SLVT AO21 at SS (about 25 ps) exceeds the top's +16.4 ps.
      - moderate
      - The slip term is a leg of the loop's existing last mux, selected by registered slip and take, and the +2 step is computed beside the +1 step from registered state. The top's worst path is in the gain multiplier, and the loop has +464.8 ps at SS on the top of runs/10.
-     - the ECO stage's loop report: +465.3 ps before the ECO and +328.8 ps after it, on the base and slip tops of runs/14. Synthesis folded the registered slip into the counters' increment (eight gates from ``slip_q`` to ``block[7]``), so the slip term lengthens the loop's worst path by 136.5 ps; still open, with the top's worst path elsewhere. From release 1.3 the slip revision is a metal-only change that keeps the base's next state as the low leg of a select in front of each changed register, so the slip term adds one AO22 and its wires to the loop: +435.1 ps before and +367.3 ps after by the edit stage's timing on the base's sign-off parasitics, against +309.2 ps in release 1.2's slip revision (runs/20)
+     - the ECO stage's loop report (``reports/loop.rpt``): +435.6 ps on the base top and +275.1 ps on the slip top of release 1.4, each on its own extraction (runs/21). The slip revision is a metal-only change whose select of the +2 step, a spare AO22, sits between the OR4 and OR3 stages of the counters' increment, and whose gates load the increment's first nets, so the slip term lengthens the loop's worst path by 160.5 ps. Still open, with the top's worst path elsewhere
    * - SR-1
      - The last-frame rule did not say when k is counted. After one slip at take 10 of the last frame of a 9-block stream, a hub that counts k at the frame's start makes 56 takes, and the last (edge 1038) is served from block 9, which is never written.
      - moderate

@@ -169,19 +169,19 @@ The specification's static IR limit of 3% per rail is shared between the levels,
      - 0.39%
      - 0.37%
      - 0.5%
-     - runs/08
+     - release 1.4 (runs/21), sign-off IR check
    * - cdpc_tile
      - 1.66%
      - 2.08%
      - 2.5%
-     - release 1.2 (runs/19), sign-off power and IR checks; 1.66% and 2.15% in release 1.1 (runs/18)
+     - release 1.4 (runs/21), sign-off IR check
    * - sum, a bound
      - 2.05%
      - 2.45%
      - 3%
      -
 
-The engine draws 61.6 mW at TT on the sustained workload (runs/08), and the tile 323.0 mW, of which 306.5 mW are the engines and the buffer macros (runs/10); in release 1.1 the tile draws 322.7 mW and the slip revision 322.7 mW (runs/18). In release 1.2 the engine draws 59.5 mW, its standard-cell leakage at SS is 136 uW against 1,053 uW, and the tile draws 314.4 mW (runs/19). All power and IR figures are estimates (see Known limits).
+In release 1.4 the engine draws 59.54 mW at TT on the sustained workload, 24.64 mW of it in its macros, and its standard-cell leakage at SS is 136.05 uW by ``make power``. The tile draws 314.33 mW, of which 298.30 mW are the engines and the buffer macros, and the slip revision 314.35 mW (runs/21). All power and IR figures are estimates (see Known limits).
 
 Engine views in the top
 -----------------------
@@ -239,7 +239,7 @@ Both revisions ship. They have the same ports, pins, outline, engines and clock 
      - ``signoff/cdpc_tile-eco.toml``
    * - change
      - none; carries 595 spare cells (plan, Spare cells)
-     - a metal-only change on the base's spare cells: two spare scan flops carry ``slip_q`` and ``block_end``, spare gates compute the patched next states and a spare AO22 select in front of each changed register passes them when the slip term is high, a spare buffer takes the ``slip`` pin; no cell is added, removed, moved or resized (215 spares in release 1.3, runs/20)
+     - a metal-only change on the base's spare cells: two spare scan flops carry ``slip_q`` and ``block_end``, spare gates compute the patched next states and a spare AO22 select in front of each changed register passes them when the slip term is high, a spare buffer takes the ``slip`` pin; no cell is added, removed, moved or resized (243 spares in release 1.4, runs/21)
 
 In the base revision ``slip`` reaches no cell, so the hub may drive it or tie it low, and a take with ``slip`` high is an ordinary take. In the slip revision, a take with ``slip`` high discards one word and its tail add and serves the next. The hub must then keep the three rules of the interface note (section "Slip revision"):
 
@@ -264,20 +264,18 @@ Target. ``make tile-eco`` builds the revision to ``build/tile_eco``; ``make buil
 
 The sign-off configuration's frozen table holds ports, pins, pin order, outline, clock tree, placement and ``base_layers`` (the same cells in the same places, fill too: the check's test of a metal-only change) to the base, with no ``except`` entry, so that the counts of cells added, removed, moved and resized are all 0 and a rebuilt base needs no table renewed.
 
-Spares that a later change may use are those that ``reports/eco.rpt`` lists as left: in release 1.3, 380 (278 in the sequencer's cluster, among them AO22x1 46, AO21x1 28, OR2x2 26, XOR2x1 24, AND2x2 22, INVx1 17, 8 BUFx2, 1 BUFx4 and 5 SDFHx1; 98 in the site groups; 4 at the ``slip`` pin, among them 1 SDFHx1; runs/20). Each spare gate's inputs are on a tie cell of its own (``spare_tie_*``, net ``spare_low_*``); a used spare leaves its tie cell with no load, which the change keeps in place with no wire. Each site group of five (INV, NAND2, NOR2, AO22, BUFx2) serves a local fix: an added or inverted term, a two-way select, a hold or slew buffer. A register bit needs one of the spare flops, which lie only at the sequencer and at the ``slip`` pin.
+Spares that a later change may use are those that ``reports/eco.rpt`` lists as left. In release 1.4 they are 352 (runs/21): 249 in the sequencer's cluster (among them AO22x1 46, XOR2x1 25, OR2x2 17, XNOR2x1 17, AO21x1 16, AND2x2 15, INVx1 10, BUFx2 7 and SDFHx1 5, and no BUFx4), 98 in the site groups, and 5 at the ``slip`` pin (AND2x2 2, INVx1 2, SDFHx1 1). Each spare gate's inputs are on a tie cell of its own (``spare_tie_*``, net ``spare_low_*``); a used spare leaves its tie cell with no load, which the change keeps in place with no wire. Each site group of five (INV, NAND2, NOR2, AO22, BUFx2) serves a local fix: an added or inverted term, a two-way select, a hold or slew buffer. A register bit needs one of the spare flops, which lie only at the sequencer and at the ``slip`` pin.
 
 Routing held. The scratch session reads the patched DEF, routes the touched nets globally, turns every other net into a special net without wires and its wire shapes near the touched nets into routing obstructions, and routes the touched nets in detail. A held net with a shape at a router marker, or within 1 um of a marker between routed nets that the router could not clear, joins the nets to route and the session runs again. The new wires are then spliced into the patched database, and the router's checker runs on the spliced design over the routed nets' region, where every wire is an ordinary one; a marker with a routed net or a cell in it that is found again on a box of its own frees the held nets in or near it in the same way. At most six scratch sessions run. Held as special wires, as in the first build of release 1.1 (runs/17), the shapes escaped the router's corner-spacing rule, and the spliced top then failed sign-off with 85 routing markers.
-
-Earlier slip revisions were made differently. Releases 1.1 and 1.2 resynthesized the next-state cones of 57 sequencer registers and placed the new cells on free sites: 279 cells added and 180 removed, 672 nets rerouted by the frozen check in release 1.2, and a sequencer loop of +309.2 ps against +455.2 ps in the base (runs/19). Release 1.0.1's ECO routed every signal net again on the base's guides (runs/15).
 
 Known limits
 ------------
 
 - The SRAM macros (fakeram7_128x64, fakeregfile_128x64, fakeregfile_64x64) have typical-only Liberty views, which the constraints derate twice as hard as the cells (0.90 and 1.10). Their power is the specification's 2 mW each, so every power and IR figure above is an estimate.
 - The macros have no layout in the kit, so they are empty in both levels' GDS, and the chip's own macro layouts must be merged in.
-- Hold at SS on the engines' outputs rests on flat timing, and the flat hold margin at FF is +2.3 ps in release 1.1 (runs/18; +4.1 ps in runs/12).
+- Hold at SS on the engines' outputs rests on flat timing, and the flat hold margin at FF is +0.6 ps in release 1.4 (runs/21).
 - In shift, the timer passes no edge through a clock gate whose enable is held, so the engines' gated registers are not timed there (476 of 30,812 in flat timing, runs/10).
-- The sign-off DRC run covers 191 of the top's 954 windows, and markers in the 19 rules that stock blocks also break are not judged (runs/12). In release 1.0.1's slip revision every window that holds an ECO cell was among those checked, but every signal net was routed again, and the deck judged the new wires of the checked windows only (runs/15). In release 1.1 the new wires lie around the sequencer, where the command's routing check and lvs judge them over the whole die, and the 12 windows that hold its 279 cells were all among the 191 that the DRC deck checked (runs/18).
-- The slip revision's sequencer loop has +305.0 ps at SS against +466.0 ps in the base in release 1.1 (runs/18; +328.8 against +465.3 ps in runs/14): the slip term lengthens the loop's worst path.
-- The ECO's scratch router holds the other wires as obstructions; a held net is freed when it has a shape within 0.05 um of a router marker, or within 1 um of a marker between routed nets, so the stage reroutes more nets than the markers name (181 held nets in release 1.1). The stage stops after six scratch sessions; release 1.1 needed five.
-- Release 1.1 is signed off at 9025df0 (runs/18), release 1.0.1 at 36db332 (runs/15).
+- The sign-off DRC run covers 191 of the top's 954 windows, and markers in the 19 rules that stock blocks also break are not judged (runs/12). The slip revision's new wires lie around the sequencer, where the command's routing check and lvs judge them over the whole die, and the 10 windows that hold its 243 used spares were all among those that the DRC deck checked (runs/21).
+- The slip term lengthens the sequencer loop's worst path. At SS the loop has +275.1 ps on the slip top against +435.6 ps on the base top in release 1.4 (runs/21), since the slip revision's select of the +2 step sits inside the counters' increment and the patch's gates load its first nets.
+- The ECO's scratch router holds the other wires as obstructions; a held net is freed when it has a shape within 0.05 um of a router marker, or within 1 um of a marker between routed nets, so the stage reroutes more nets than the markers name. The stage stops after six scratch sessions. Release 1.4 needed two, in which 10 router markers freed 12 held nets, and the frozen check counts 638 nets rerouted (runs/21).
+- doc/releases.rst lists every release with the commit of its build and its run record.

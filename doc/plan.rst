@@ -35,7 +35,7 @@ The 8-sample delay inside h moves the pre-cursor of the pulse to the front of th
 Coefficients
 ~~~~~~~~~~~~
 
-The response is the RRC pulse at two samples per symbol times the inverse of the fiber's quadratic phase, H(f) = RRC(f) exp(-j pi lambda^2 D L f^2 / c). The fiber itself is exp(+j pi lambda^2 D L f^2 / c) for a signal synthesized with exp(+j 2 pi f t), as the tile's IFFT does. The Stuttgart dissertation on optical OFDM, section 2.1.2, gives the fiber in this form. *Receptor digital de comunicaciones ópticas de alta capacidad*, sections 4.1 and 5.2.3, gives it as exp(-j z beta2 w^2 / 2), which is the same with beta2 = -D lambda^2 / (2 pi c), and its inverse with the opposite sign. We transform H to a centred impulse response, shift it by 8 samples, keep taps 0 to 16 under a window, and quantize C = DFT128(h) so that no |C[m]| exceeds 1.0. The generator's settings are listed in the model section below. Precompensation for a different link is a different table, loaded through the ring.
+The response is the RRC pulse at two samples per symbol times the inverse of the fiber's quadratic phase, H(f) = RRC(f) exp(-j pi lambda^2 D L f^2 / c). The fiber itself is exp(+j pi lambda^2 D L f^2 / c) for a signal synthesized with exp(+j 2 pi f t), as the tile's IFFT does. The Stuttgart dissertation on optical OFDM, section 2.1.2, gives the fiber in this form. *Receptor digital de comunicaciones ópticas de alta capacidad*, sections 4.1 and 5.2.3, gives it as exp(-j z beta2 w^2 / 2), which is the same with beta2 = -D lambda^2 / (2 pi c), and its inverse with the opposite sign. We transform H to a centred impulse response, shift it by 8 samples, keep taps 0 to 16 under a window, and quantize C = DFT128(h) so that no \|C[m]\| exceeds 1.0. The generator's settings are listed in the model section below. Precompensation for a different link is a different table, loaded through the ring.
 
 Framing and rate
 ----------------
@@ -51,7 +51,7 @@ The hub cannot see the close, so it counts from its last symbol. The close comes
 Fixed-point data path
 ---------------------
 
-Complex values carry I and Q as two's-complement rails. Every product with a coefficient, twiddle or gain is rounded by adding half an LSB and shifting right (floor). Sums never overflow for symbols within their 6-bit range and any table with |C[m]| at most 1.0, because the bounds below hold.
+Complex values carry I and Q as two's-complement rails. Every product with a coefficient, twiddle or gain is rounded by adding half an LSB and shifting right (floor). Sums never overflow for symbols within their 6-bit range and any table with \|C[m]\| at most 1.0, because the bounds below hold.
 
 .. list-table::
    :header-rows: 1
@@ -64,22 +64,22 @@ Complex values carry I and Q as two's-complement rails. Every product with a coe
      - s, from -32 to 31
    * - FFT input
      - 16
-     - 8s, |x| <= 362
+     - 8s, \|x\| <= 362
    * - FFT stages 1 to 6
      - 16
-     - no scaling, |X| <= 64 * 362 = 23,170
+     - no scaling, \|X\| <= 64 * 362 = 23,170
    * - coefficient C, twiddle W
      - 16
      - Q1.14, 1.0 = 16384
    * - weighting output Y
      - 20
-     - round(X C / 2^14), |Y| <= 23,171
+     - round(X C / 2^14), \|Y\| <= 23,171
    * - IFFT stages 1 to 3
      - 20
      - each output halved, rounded half to even
    * - IFFT stages 4 to 7
      - 20
-     - no scaling, |y| <= 16 * 23,174 = 370,784 < 2^19
+     - no scaling, \|y\| <= 16 * 23,174 = 370,784 < 2^19
    * - overlap-add sum
      - 21
      - y_b[n] + y_(b-1)[112 + n] for n < 16
@@ -379,7 +379,7 @@ The patch reuses base nets wherever they carry a needed function, so its mapping
 
 The ``slip`` pin gets a cluster of its own (BUFx2, AND2x2, INVx1 and SDFHx1, two each): the port buffer and port register that a change reading a new pin needs, and a gate each way. Sites along the rest of the strip get groups of five (INVx1, NAND2x1, NOR2x1, AO22x1, BUFx2) for changes not yet known: at a pitch of 60 um along the strip, at a quarter and at three quarters of its height, and one group at the mouth of each channel between engines, where the engines' ports meet the top's wires. At that pitch and those heights, a group lies within about 33 um of every point of the strip outside the macros, which keeps a local fix's wires within the length that the cluster's derivation below allows. The site groups carry no flop: a first trial with one flop in each group spread the top's clock arrivals from 33 to 86 ps, since each scattered flop drew a leaf of its own.
 
-Vt and drive. A metal-only change cannot swap a Vt or resize, so the spares' Vt and drive are chosen from the slack that they will meet. The sequencer's loop has +455.2 ps at SS in release 1.2's base (runs/19), and the ``slip`` port has the 400 ps budget of ``take``. By the kit's Liberty, RVT gates of the smallest drive (x1, or x2 where the kit has no x1) take 50 to 75 ps at SS with 3 to 6 fF of load and a 40 ps input edge. A select in front of a register adds one AO22 stage, about 60 ps, to the base's path, and the patched function starts from registers with the whole cycle, so five levels and their wires fit with several hundred ps left; LVT would buy speed that no path needs, at a higher leakage. Flops are SDFHx1, the scan twin that the flow uses.
+Vt and drive. A metal-only change cannot swap a Vt or resize, so the spares' Vt and drive are chosen from the slack that they will meet. The sequencer's loop has +435.6 ps at SS in release 1.4's base (runs/21), and the ``slip`` port has the 400 ps budget of ``take``. By the kit's Liberty, RVT gates of the smallest drive (x1, or x2 where the kit has no x1) take 50 to 75 ps at SS with 3 to 6 fF of load and a 40 ps input edge. A select in front of a register adds one AO22 stage, about 60 ps, to the base's path, and the patched function starts from registers with the whole cycle, so five levels and their wires fit with several hundred ps left; LVT would buy speed that no path needs, at a higher leakage. Flops are SDFHx1, the scan twin that the flow uses.
 
 Distance. An x1 spare drives its wire alone. AO22x1 in RVT at SS rises at about 14 ps per fF of load; with 80% of the kit's 320 ps slew limit kept, as the ECO stage reports, it drives about 18 fF, about 90 um of wire at the platform's 0.173 fF/um once two pins are counted. A patch net runs from a base driver to a spare and from a spare to a register, so a spare should lie within about half of that, 45 um, of the cells it joins. The stage fills the free sites nearest to the median of the sequencer's 384 cells, mixing the masters evenly so that every part of the cluster offers each kind; the cluster's 482 spares lie within 7.3 um of that point (release 1.3, runs/20). The sequencer's read-address registers sit beside the buffer banks they address, from 164 to 403 um along the strip, so a patch net to them is longer than that: the ECO stage judges every patch net's slew and puts spare buffers, or spare AND2, OR2, AO21 and AO22 gates wired as buffers, on those that need them, beside their drivers and beside far groups of loads (integration notes, Making a metal-only change).
 

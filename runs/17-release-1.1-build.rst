@@ -1,5 +1,5 @@
 Release 1.1 build: base signed off, slip revision open on routing
-================================================================
+=================================================================
 
 One ``make -j 3 signoff SIGNOFF_FLAGS=--record`` in a fresh clone of cf55c16 with an empty build folder, on a fresh machine, 09:11 to 14:20 UTC; the locked files were beside the clone from the start, so every run judged ``lock``. It ended with exit 2: cdpc_engine and cdpc_tile gave SIGNOFF PASS, cdpc_tile-eco SIGNOFF FAIL. Release 1.1 is therefore not signed off.
 

@@ -1,5 +1,5 @@
 Release 1.3: spare cells in the base, and the slip revision as a metal-only ECO on them
-======================================================================================
+=======================================================================================
 
 Release 1.3 keeps the RTL, the bench (tb/cdpc_tb.sv in the lock, tb/pending of the one row ``*``), the engine, the outline, pins, grid, macro places and clock tree structure. The base top gains 595 spare cells (plan, Spare cells), its routing stage repairs slew once more on the last global route, and the slip revision is made again as a change of metal and via layers only, on those spares (integration notes, Making a metal-only change).
 

@@ -251,7 +251,7 @@ Misses and open items
 - The spare mix holds twice the trial patch's need of every master, but this patch needs more than half of the cluster's AO21x1 (32 of 48), INVx1 (19 of 28), AND2x2 (19 of 36), OAI21x1 (14 of 26), OR3x1 (9 of 14) and NOR2x1 (11 of 18). Every master but BUFx4, whose four were all taken for slew, has at least 5 left in the cluster.
 - The base's setup at SS fell from +28.8 to +15.2 ps on the new layout, and hold at FF is +0.6 ps; the top's margins were left as release 1.3 set them.
 - The build ran at several commits, as listed above; it was not one make from an empty folder at one commit.
-- The sequencer loop, the ECO's freeing of held nets by proximity, the engine's surviving mutants and the take-at-edge-0/1 case stay as in release 1.3.
+- The sequencer loop keeps +275.1 ps at SS on the slip top against +435.6 ps on the base (table above), so the slip term takes 160.5 ps of it, against 136.0 ps in release 1.3. The ECO's freeing of held nets by proximity, the engine's surviving mutants and the take-at-edge-0/1 case stay as in release 1.3.
 
 Commands
 --------

@@ -43,11 +43,11 @@ Each release is named by the commit at which its build and sign-off ran. A build
      - SIGNOFF PASS, 30 passed; release run not run (session time)
      - runs/20
    * - 1.4
-     - 4280b40 (the engine and the base top built and signed off at earlier commits of the same build, whose base inputs are the same; 4280b40 changes only the ECO's edit stage)
+     - d78d3bb, one make from an empty folder (runs/22), whose inputs equal 4280b40's; the first build ran by stages at commits up to 4280b40 (runs/21) and gave the same DEFs and figures
      - SIGNOFF PASS, 28 passed; release run SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed
      - SIGNOFF PASS, 30 passed; release run SIGNOFF PASS, 31 passed
-     - runs/21
+     - runs/21 and runs/22
 
 Release 1.0 is open on one item at every level: the locked goal ``die_aspect`` named figures that the sign-off command does not measure, and the tops' ``levels`` item followed the engine's verdict. Release 1.0.1 has the same RTL, flow and layout as 1.0, and every figure of 1.0; its limits compute the aspect from the measured die width and height, and it is signed off. The counts of passed checks differ between a release's full run and its release run where the full run had no locked files beside it (``lock``) or renewed the record (``record``).
 

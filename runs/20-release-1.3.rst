@@ -198,7 +198,7 @@ Commands
 
 ::
 
-    git clone <repository> main && cd main && ln -s /var/cache/<folder> build   # ../shared beside it holds the lock
+    git clone <repository> main && cd main && ln -s /var/cache/<folder> build
     make -j 3 signoff SIGNOFF_FLAGS=--record        # started at f2a5d45, clone moved to f3f1c03 at 10:30
     signoff run signoff/cdpc_engine.toml --release --out build/signoff/release_engine
     signoff run signoff/cdpc_tile.toml --release --out build/signoff/release_tile

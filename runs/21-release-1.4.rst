@@ -258,7 +258,7 @@ Commands
 
 ::
 
-    ln -s /var/cache/<folder> build                  # ../shared beside the clone holds the lock
+    ln -s /var/cache/<folder> build
     make build/engine/cdpc_engine.lef build/engine/cdpc_engine_slow.lib build/engine/cdpc_engine_fast.lib \
         build/engine/6_final.gds build/engine/1_synth.v
     make tile-final

@@ -413,3 +413,14 @@ Slack is at SS with 5% OCV and 30 ps setup uncertainty, hold at FF with 8 ps; be
      - 0 router violations, DRC pass; slip ECO 243 spares used, 0 cells added, removed, moved or resized
      - 7,720.8 (engine), 4,798.9 (top)
      - 21-release-1.4.rst
+   * - release 1.4, one make
+     - d78d3bb (inputs equal 4280b40's)
+     - all three
+     - one make from an empty folder at one commit; full sign-off with --record and release runs; DEFs and sign-off figures equal runs/21's
+     - +20.4 (engine), +15.2 (top)
+     - 0
+     - +6.5 (engine), +0.6 (top)
+     - 0
+     - 0 router violations, DRC pass; slip ECO 243 spares used, 0 cells added, removed, moved or resized
+     - 7,720.8 (engine), 4,798.9 (top)
+     - 22-release-1.4-one-make.rst
